@@ -145,7 +145,7 @@ The slave decodes ``ahb_haddr[11:0]`` as a 4 kB window. Every register is 32 bit
      - WO
      - A write of any value removes the head record. Reads return zero.
 
-``STATUS`` is a collection of synchronized copies, each at most four ``clk_ahb`` cycles old.
+``STATUS`` is a collection of synchronized copies, each at most six ``clk_ahb`` cycles old.
 
 .. list-table::
    :header-rows: 1
@@ -374,4 +374,4 @@ Each reset must be held low for at least 100 ns, four cycles of ``clk_smp``, whi
 Sample stream
 -------------
 
-The L1 and L5 samples are counted from the epoch strobe. The L1 record starts with the L1 sample that accompanies the first epoch strobe after the capture is armed. The L5 count is valid from an epoch strobe until either the next strobe or the count passing 10,239, and after a sample domain reset it is invalid until the first strobe. An L5 window starts at the first L5 sample whose valid count equals its start count ``S``, and takes 1,024 consecutive L5 samples, across an epoch strobe if one falls inside.
+The L1 and L5 samples are counted from the epoch strobe. The L1 record starts with the L1 sample that accompanies the first epoch strobe after the capture is armed. Each strobe restarts the L5 count at 0 and makes it valid. The count becomes invalid when it would pass 10,239 without a strobe, and at a sample domain reset, and stays invalid until the next strobe. An L5 window starts at the first L5 sample whose valid count equals its start count ``S``, and takes 1,024 consecutive L5 samples, across an epoch strobe if one falls inside. A window armed while the count is invalid waits for a strobe, so it ends with ``L5_TIMEOUT`` if none comes within 1.25 ms of arming.

@@ -253,7 +253,7 @@ The inverse transform is decimation in time, in place, from bit-reversed order t
 - ``x[i] = rnd(a * 2^(W-1) + q, W)``
 - ``x[j] = rnd(a * 2^(W-1) - q, W)``
 
-for each of the real and imaginary parts. Both transforms halve every stage, so no stage can overflow: the load values have a magnitude of at most 0.52 times ``2^(W-1)``, no butterfly raises the largest magnitude by more than one unit, and the product is clamped to ``2^(W-2)`` per part.
+for each of the real and imaginary parts. Both transforms halve every stage, so no stage can overflow: the load values have a complex magnitude of at most 0.52 times ``2^(W-1)``, no butterfly raises the largest complex magnitude by more than one unit of rounding, and the product is clamped to ``2^(W-2)`` per part, a magnitude of at most 0.71 times ``2^(W-1)``. Each part is bounded by the complex magnitude, so it stays below ``2^(W-1)``.
 
 Code half-spectrum
 ------------------
@@ -303,6 +303,111 @@ The combiner visits the windows in detection order and each window's lags ``l`` 
 
 The records give the best, then the second when it is not empty.
 
+Butterfly pipeline
+------------------
+
+Each correlator has one radix-2 butterfly, which runs every forward and inverse stage. A butterfly reads its two operands at edge 0 and writes both results back to the same two addresses at edge 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Captured at this edge
+   * - 0
+     - Read address and bank selects, in both banks (port 1).
+   * - 1
+     - Read data, in a register next to each macro. The macro drives its data after the falling edge, so this path has half a period.
+   * - 2
+     - Operands after the bank swap, forward sum and difference (bypassed in inverse passes), and the twiddle pair from the table.
+   * - 3
+     - Radix-4 Booth partial products of the complex multiplier.
+   * - 4
+     - Partial products after the reduction tree.
+   * - 5
+     - Product after the prefix carry-propagate adder.
+   * - 6
+     - Inverse sum and difference (bypassed in forward passes), rounded and scaled as in Transforms.
+   * - 7
+     - Write data and address, in both banks (port 0).
+
+The read-to-write latency is therefore seven cycles, and it may not exceed eight. The adders at edges 2, 5 and 6 are prefix adders, because a ripple carry over 17 bits takes about 17 ns at the slow corner. The write data leaves the edge 6 registers with a whole period to reach the banks, which it needs because the write pins lie on the far face of each bank from the butterfly.
+
+Point ``a`` of a transform (``a`` = 0 to 1023) is stored in bank ``a[0] ^ a[1] ^ ... ^ a[9]``, the parity of its address, at word ``a[9:1]``. The two operands of a radix-2 butterfly differ in exactly one address bit, so they always lie in different banks, and the load writes samples ``2k`` and ``2k + 1`` in one cycle to different banks in the same way. Every bank therefore does at most one read on port 1 and one write on port 0 in each cycle.
+
+Within one pass every address is read once and written once, seven cycles later. The hazards lie between passes, and one rule covers them. A pass starts its first reads only when the previous pass has written every address that those reads use. A read may not share the edge of the write to its word, because the two ports of a macro must never address one word in the same cycle. The first read of a pass therefore comes at least eight edges after the last read of the pass before it, and the turnaround costs at most eight cycles. The product pass and the load follow the same rule. A deeper butterfly would add a cycle to each of the 21 turnarounds of a bin for every stage added.
+
+Memories
+--------
+
+The nine SRAM macros are listed below by the instance of their wrapper. The macro inside each wrapper is the instance ``u_macro``. Port 0 of every macro only writes, and port 1 only reads. Read data goes straight into a register in the wrapper, with no logic between the macro pin and the register, and is valid in the cycle after the address edge. No word is read and written in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 16 16 16
+
+   * - Instance
+     - Macro
+     - Port 0 writes
+     - Port 1 reads
+     - Clocks
+   * - ``u_snapshot``
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - capture unit
+     - loads of both correlators, L1 first
+     - clk_smp (port 0), clk_core (port 1)
+   * - ``u_corr_l1.u_spec_bank0``, ``u_corr_l1.u_spec_bank1``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - load, butterfly and product
+     - butterfly and product
+     - clk_core
+   * - ``u_corr_l1.u_code_mem``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - code half-spectrum
+     - product
+     - clk_core
+   * - ``u_corr_l1.u_surface``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - lag power
+     - running maximum, scan and combiner
+     - clk_core
+   * - ``u_corr_l5.u_spec_bank0``, ``u_corr_l5.u_spec_bank1``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - load, butterfly and product
+     - butterfly and product
+     - clk_core
+   * - ``u_corr_l5.u_code_mem``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - code half-spectrum
+     - product
+     - clk_core
+   * - ``u_corr_l5.u_surface``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - lag power, half a word at a time
+     - combiner
+     - clk_core
+
+The core clock therefore reaches 17 SRAM clock pins and the sample clock one. The snapshot read port serves one correlator a cycle. The L1 correlator has priority, and a refused read is repeated in the next cycle. The scheduler owns the outside read ports of both surfaces. It reads the L1 surface for the scan and lends both ports to the combiner while the combiner runs.
+
+The contents of each memory are laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Memory
+     - Layout
+   * - Snapshot
+     - Bytes 0 to 511 hold the L1 record and bytes 512 to 1023 the L5 window, packed as in Sample format and snapshot layout. Bit 9 of the read address is the band of the correlator that reads.
+   * - Spectrum banks
+     - Point ``a`` in bank ``parity(a)``, word ``a[9:1]``. Bits 31:16 hold the imaginary part and bits 15:0 the real part, each sign-extended from W to 16 bits.
+   * - Code memory
+     - Word ``k`` as in Code half-spectrum, with the same field order as the banks.
+   * - L1 surface
+     - Word ``k`` holds lags ``k`` and ``k + 512`` as in Lag power and surfaces, written a whole word at a time.
+   * - L5 surface
+     - Word ``l mod 256``, half ``l div 256``, as in Lag power and surfaces. Write mask bits 1:0 select bits 15:0 and mask bits 3:2 select bits 31:16.
+
 Timing of a search
 ------------------
 
@@ -334,3 +439,293 @@ Timeouts
 --------
 
 A capture command that has not completed 2.5 ms (204,600 core cycles) after arming ends with ``CAPTURE_TIMEOUT``, and an L5 window that has not completed 1.25 ms (102,300 core cycles) after arming ends the search with ``L5_TIMEOUT``. In both cases the scheduler cancels the capture and waits for the capture unit to acknowledge the cancel, or for the sample domain to be in reset, before it arms another. Each command and its completion carry a two-bit identifier, and a completion whose identifier is not that of the command in progress is ignored.
+
+Clocks
+------
+
+The block has three clocks, each from its own port. They are asynchronous to each other in function mode. In scan shift mode the tester drives all three from one source at 25 MHz, and they are timed as one synchronous group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 18 20 20
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 81.84 MHz (12.218 ns)
+     - 25 MHz (40 ns)
+     - 0.37 ns
+     - 0.05 ns
+   * - ``clk_smp``
+     - 40.96 MHz (24.414 ns)
+     - 25 MHz (40 ns)
+     - 0.73 ns
+     - 0.05 ns
+   * - ``clk_ahb``
+     - 50 MHz (20 ns)
+     - 25 MHz (40 ns)
+     - 0.60 ns
+     - 0.05 ns
+
+The modes are ``func``, with ``scan_en`` and ``test_mode`` low, and ``shift``, with both high. Setup and hold must be met in both modes at ``ss_100C_1v60`` and ``ff_n40C_1v95`` with extracted parasitics and 5% OCV. The SRAM macros have a typical model only, so every slack on a path to or from a macro is an estimate.
+
+Each crossing path between two clocks in function mode is bounded by ``set_max_delay -ignore_clock_latency`` at one period of the faster clock of the two (12.218 ns where clk_core is one of them, 20 ns from clk_smp to clk_ahb) and has a false path for hold. The crossings themselves are listed under Resets and crossings.
+
+Each correlator has a unit clock gate, ``u_corr_l1.u_clock_gate`` and ``u_corr_l5.u_clock_gate``, a ``sky130_fd_sc_hd__sdlclkp`` cell behind the ``clock_gate`` wrapper. Its enable is the scheduler's ``clock_enable`` or the correlator's own ``busy``. The scheduler raises ``clock_enable`` at least one cycle before it issues a command or reads a surface, and holds it while it waits for ``done`` or while the scheduler or combiner reads that correlator's memories. Both gates sit near the root of clk_core, so an idle engine stops the trees of both correlators together with the clock pins of their eight macros. The scheduler, the combiner, the core ends of the crossings and the synchronizers that carry reset states stay on the ungated part of the tree. Synthesis adds further gates of the same type from register enables, at the leaves.
+
+The test enable of every clock gate is ``gate_test_enable``, that is ``scan_en | test_mode``, so every gate is open in shift mode and during scan capture.
+
+Resets and crossings
+--------------------
+
+Each domain has its own reset port, asserted asynchronously and released through a two-flop reset synchronizer in its domain (``u_rst_core``, ``u_rst_smp``, ``u_rst_ahb``). While ``test_mode`` is high a synchronizer passes its port straight through. The outcome of each reset at the ports is given in the interface document, section Resets. Inside the block the resets act as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Domain
+     - Internal reset
+   * - core
+     - The core reset synchronizer takes ``rst_core_n`` and ``rst_ahb_n`` together, so either port asserts the core reset at once, and the later of the two releases it through two clk_core flops. An AHB reset thus clears the core domain, and through it the capture control.
+   * - sample
+     - The synchronized ``rst_smp_n`` clears the whole domain. The capture control and the sample ends of the capture crossings are also cleared while the core reset state, synchronized into clk_smp, is asserted. The epoch count and the L5 count, with its valid flag, are cleared only by ``rst_smp_n``.
+   * - fabric
+     - The synchronized ``rst_ahb_n`` clears the register file. The AHB front end (address-phase registers, ``ahb_hreadyout`` and ``ahb_hresp``) takes ``rst_ahb_n`` directly, because the fabric releases it synchronously to clk_ahb, and it inserts wait states until the rest of the register file has left reset.
+
+A reset clears the near end of each crossing that it touches together with its own domain. The far end is cleared synchronously. The reset state of the near domain passes through a two-flop synchronizer on an ungated branch of the far clock, and the far end is held clear while that state is asserted. Meanwhile a queue end reads as empty, a toggle as unchanged and a capture as idle. Every toggle and every Gray pointer bit passes through four flops in the far clock against two for the reset state. A change that the reset makes at the near end then emerges in the far domain at the fourth far edge at the earliest, after the clear, which takes effect at the third far edge at the latest.
+
+These are all the crossings of the block. Nothing else passes between clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 46 14
+
+   * - Crossing
+     - From, to
+     - Scheme
+     - Far flops
+   * - Request queue ``u_regs.u_req_fifo``
+     - clk_ahb, clk_core
+     - Asynchronous FIFO of four 70-bit requests with Gray pointers. The storage is read in clk_core only behind the synchronized write pointer.
+     - 4 per pointer bit
+   * - Result queue ``u_regs.u_res_fifo``
+     - clk_core, clk_ahb
+     - Asynchronous FIFO of four 160-bit records with Gray pointers.
+     - 4 per pointer bit
+   * - Capture command
+     - clk_core, clk_smp
+     - Toggle ``cap_cmd_toggle`` with the held parameters ``cap_cmd_kind``, ``cap_cmd_start`` and ``cap_cmd_id``. They are stable from before the toggle flips until the next command, and the sample side takes them when the synchronized toggle changes.
+     - 4
+   * - Capture completion
+     - clk_smp, clk_core
+     - Toggle with the held parameters ``cap_done_id``, ``cap_done_status`` and ``cap_done_epoch``, taken in the same way.
+     - 4
+   * - Snapshot ``u_snapshot``
+     - clk_smp, clk_core
+     - Dual-clock macro, guarded by the capture handshake. The capture unit writes only between a command and its completion. The scheduler issues a command only while no correlator reads the snapshot, and a correlator reads a region only after the completion of its capture.
+     - none
+   * - AHB reset
+     - clk_ahb, clk_core
+     - ``rst_ahb_n`` at the input of the core reset synchronizer. Resets the core domain.
+     - 2
+   * - Core reset
+     - clk_core, clk_ahb
+     - Level of ``rst_core_n``. Clears the AHB ends of both queues, sets ``STATUS.core_reset`` and ``IRQ_STATUS[1]``, and gives the error response to accesses that need the core.
+     - 2
+   * - Core reset state
+     - clk_core, clk_smp
+     - Level. Clears the capture control and the sample ends of the capture crossings.
+     - 2
+   * - Sample reset state
+     - clk_smp, clk_core
+     - Level (``smp_in_reset``). Clears the core end of the capture crossings and ends a pending capture with status 6.
+     - 2
+   * - Status bits ``busy`` and ``record_valid``
+     - clk_core, clk_ahb
+     - Level, one synchronizer each.
+     - 2
+   * - Status bit ``smp_reset``
+     - clk_smp, clk_ahb
+     - Level.
+     - 2
+
+The minimum reset length of 100 ns, given in the interface document with all three clocks running, follows from the far-end clear. A two-flop synchronizer shows a level change within three cycles of its clock, one of them for a first stage that misses the change. Every far end must be clear before the near end leaves reset, or the first transfer after the reset could itself be cleared at the far end. A near end that uses a reset synchronizer leaves reset one of its own cycles after the port rises at the earliest. The shortest safe pulse ``T`` for each reset is then as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 28 20
+
+   * - Reset
+     - Last far clear after assertion
+     - Near end out of reset
+     - Shortest ``T``
+   * - ``rst_core_n``
+     - clk_smp, 3 x 24.414 = 73.2 ns
+     - T + 12.2 ns
+     - 61.0 ns
+   * - ``rst_smp_n``
+     - clk_core, 3 x 12.218 = 36.7 ns
+     - T + 24.4 ns
+     - 12.3 ns
+   * - ``rst_ahb_n``
+     - clk_smp through the core, 73.2 ns
+     - core, T + 12.2 ns
+     - 61.0 ns
+
+An AHB reset clears both ends of the queues directly, since it resets the core domain at once, and reaches the sample domain through the core reset state. The largest requirement is 61.0 ns. The limit of 100 ns, four clk_smp periods rounded up, leaves about 1.6 clk_smp periods of margin. The far clears are synchronous, so the far ends in a domain whose clock is stopped are not cleared.
+
+Scan
+----
+
+Every flop of the block is a scan flop, in eight chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched after placement, in placement order, and their lengths differ by at most one flop. The SRAM macros are not scanned, and their read-data registers are. The chain length and the flop count are given by the run records of synthesis and placement.
+
+A chain passes from one clock domain to another only through a lockup latch. The latch is transparent while the clock of the flop before it is low, so it keeps the previous bit for half a period after each shift edge, and the flop after it, on another tree, takes that bit without a hold race. No chain ends on the first stage of a synchronizer, because that flop can be metastable in function mode and must not drive a port.
+
+In shift mode ``scan_en`` and ``test_mode`` are high and the three clocks run together at 25 MHz. Every clock gate is open through its test enable, and the reset synchronizers pass the reset ports straight through, so the reset ports must be high while shifting. The scan shift simulation passes a pattern through every chain and compares it at ``scan_out``.
+
+Floorplan
+---------
+
+The block is a rectangle with a core of about 1.4:1 and a margin of 10 um on each side of the core. The nine macros stand in a grid of three rows and three columns, each with its 683 um side (or the long side of a smaller macro) horizontal, in R0 or MX, and each with a halo of 10 um. Logic is placed in the channels along the long faces of the macro rows, in the gaps between macros and at the ends of the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Row
+     - Macros, west to east
+     - Orientation
+   * - north
+     - ``u_corr_l5.u_code_mem``, ``u_corr_l5.u_spec_bank0``, ``u_corr_l5.u_spec_bank1``
+     - MX, read faces south
+   * - middle
+     - ``u_snapshot``, ``u_corr_l1.u_surface``, ``u_corr_l5.u_surface``
+     - R0 or MX, from the pin map
+   * - south
+     - ``u_corr_l1.u_code_mem``, ``u_corr_l1.u_spec_bank0``, ``u_corr_l1.u_spec_bank1``
+     - R0, read faces north
+
+The 2 kB macro has its read data (``dout1``), ``clk1`` and ``addr1[1:0]`` on one long face, and its write data (``din0``), write mask, ``addr0[1:0]`` and ``addr1[8:7]`` on the other. The other port 0 pins lie on the west short face, and ``csb1`` with ``addr1[6:2]`` on the east short face. The read faces of each correlator's row therefore face the channel between that row and the middle row, where the butterfly, product, power and load logic of that correlator is placed (the L1 channel and the L5 channel). The write buses of the banks reach their write faces through the gaps between macros and along the strip between the row and the die edge. Each gap carries the read address of the macro on its west side and the write controls of the macro on its east side.
+
+In the middle row the capture unit lies between the west edge and the snapshot, whose port 0 controls face west. The scheduler and combiner lie between the two surfaces. The register file runs along the north edge, above the north row. The free height of the core beside the three rows is divided in the ratio 1, 3, 3 and 2 between the south strip, the L1 channel, the L5 channel and the north strip. Macro positions and orientations are refined from the pin map and the congestion map of the first placement, which also shows whether the channels carry the logic.
+
+Pins are placed on three edges, next to the logic that serves them: the sample bus on the west edge beside the capture unit, the AHB-Lite port and ``irq`` on the north edge along the register file, and the core clock, core reset and test ports on the south edge. The east edge has no pins. The list of pins by edge and layer is in the integration notes.
+
+Signals and clocks use met1 to met4, and no signal uses met5. The power grid has three levels.
+
+- Rails on met1 (0.48 um) along the standard-cell rows.
+- Vertical straps on met4, 1.6 um wide at a pitch of 40.48 um, over the standard-cell area. The SRAM LEFs block met1 to met4 over each whole macro, rings included, so no met4 strap crosses a macro.
+- Horizontal straps on met5, 1.6 um wide at a pitch of 55.2 um, across the whole block. They join the met4 straps and, through via4, the met4 segments of every macro ring, which is the only way to reach a macro supply. These straps are the part of the chip's met5 grid that lies over the block, and they are the supply pins of the block over their whole length.
+
+Each clock enters at its pin and is buffered to a trunk. The ``clk_core`` pin sits on the south edge in line with one of the two inner gaps of the south row, close to the middle of the edge, so that its trunk reaches the L1 channel without going round a macro. The trunk runs on to the middle of the die, where the two unit gates sit in the nearest free space, and the trees of the correlators and of the ungated core logic branch from there. The ``clk_smp`` tree serves the capture unit and the snapshot write port near the west edge, and the ``clk_ahb`` tree the register file along the north edge. The trunks use met3 and met4.
+
+Sizes and margins
+-----------------
+
+Cycle budget
+~~~~~~~~~~~~
+
+One L1 bin takes at most 11,984 core cycles against 12,500, as in Timing of a search, which leaves 516 cycles (4%). A search first prepares the code half-spectrum: the load of 1,024 code samples at two a cycle, the forward transform, the half-spectrum write of one word a cycle and eleven turnarounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Step of a six-bin search without L5 confirmation
+     - Core cycles
+   * - request through the request queue, at most
+     - 6
+   * - code half-spectrum: 512 + 5,120 + 512 + 11 x 8 + 40
+     - 6,272
+   * - six bins of 11,984
+     - 71,904
+   * - two surface scans of 512 words, with their pipelines
+     - 1,040
+   * - result record through the result queue (six clk_ahb cycles)
+     - 12
+   * - total, against 95,000
+     - 79,234
+
+The margin is 15,766 cycles (17%), and the search takes about 0.97 ms. Both throughput figures are measured at the ports by the workload run of the testbench. ``search_cycles`` counts the core cycles from the acceptance of a six-bin request without L5 confirmation to its result, and ``bin_cycles`` is the difference between that and a one-bin request, divided by five. The wait for an L5 window (at most 1.1 ms) lies outside the budget. The timeouts leave margin over the longest regular wait. An L1 record waits at most 1 ms for its strobe and takes 1 ms (2 ms against 2.5 ms), and an L5 window waits at most 1 ms for its start and takes 0.1 ms (1.1 ms against 1.25 ms).
+
+Butterfly timing
+~~~~~~~~~~~~~~~~
+
+The read data of a macro arrives after the falling edge, so the register at edge 1 gets half a period of clk_core, 6.109 ns, less the macro output delay (at most 0.53 ns in the typical model), 0.37 ns of uncertainty and its own setup. That register is placed beside the ``dout1`` pins for this reason. The other stages of the butterfly have a whole period each. Because the macro model is typical only, the slack of the half-period path is an estimate.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area of the synthesized netlist, scan flops included, divided by the core area less the macros and their 10 um halos. It is 46% at the first floorplan of the frozen RTL, which fixes the outline, and the outline then joins the block's limits. The macro sizes are taken from the macro LEF files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 14 14 14
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm2)
+     - With halo (mm2)
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 683.1 x 416.54
+     - 7
+     - 1.992
+     - 2.149
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 479.78 x 397.5
+     - 1
+     - 0.191
+     - 0.209
+   * - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - 455.3 x 446.46
+     - 1
+     - 0.203
+     - 0.222
+   * - total
+     -
+     - 9
+     - 2.386
+     - 2.579
+
+With 0.5 mm2 of standard cells, 46% asks for 1.087 mm2 of placement area, so the core is 3.666 mm2, about 2,270 by 1,615 um at 1.4:1. The cell area of the frozen netlist is given by the synthesis run record, and the outline follows from it in the same way. A row of three 2 kB macros with 60 um between them is 2,169 um long, which leaves about 50 um at each end of a 2,270 um row, 40 um of it outside the halo. The three rows are 1,280 um high (the snapshot sets the middle row at 446.46 um), which leaves about 335 um for the two channels and the two edge strips. The placed utilization is given by the placement run record. Note that the placement check of sign-off reports cells and macros over the core, which is about 79% for the same floorplan.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop is at most 3% of 1.8 V, 54 mV, on each rail, measured from the met5 pins at the typical corner with the power of the workload. Each macro counts as 5 mW, 2.78 mA at 1.8 V, so the nine draw 25 mA. The standard-cell power comes from the power run on the routed netlist and is given by the run records.
+
+The met4 sides of every macro ring are at least 388 um long, so at least seven met5 straps of each net cross the ring, each over both of its met4 sides with one via4 (0.38 ohm) at each crossing. That is 0.03 ohm and under 0.1 mV for 2.78 mA. Over the standard cells, each 10 mW of power spread over the 1.087 mm2 of placement area draws 5.1 mA/mm2. A met1 rail between two met4 straps of its net (40.48 um, 10.5 ohm) then carries 0.6 uA and drops under 1 uV, and a met4 strap between two met5 straps (55.2 um, 1.6 ohm) carries 11 uA and drops about 2 uV, both fed from both ends. The via stacks add under 10 uV. Where the density is ten times the average the drop is ten times larger, which still leaves it well under 1 mV for each 10 mW, so nearly all of the 54 mV is margin. The drop along the met5 straps themselves belongs to the chip grid and is treated in the integration notes.
+
+Clock tree
+~~~~~~~~~~
+
+The clk_core tree must have an insertion delay of at most 3.5 ns and a skew of at most 0.6 ns at the slow corner, over every sink including the 17 SRAM clock pins. The tree reaches several thousand flops. From the pin to the unit gates the trunk is about 1.2 mm long, and from the gates to the farthest sink, a macro clock pin in a corner of the die, about 2 mm. At ``ss_100C_1v60`` a ``clkbuf_16`` stage with 0.22 ns input slew and 0.18 pF load takes about 0.48 ns, and a ``sdlclkp_4`` gate with 0.09 pF takes about 0.63 ns. The budget is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Segment of the slowest path
+     - Budget
+   * - pin to the unit gates, three buffers and the trunk
+     - 1.2 ns
+   * - unit clock gate
+     - 0.6 ns
+   * - gate to the farthest sink, four levels
+     - 1.5 ns
+   * - reserve, which also takes the 5% OCV derate (about 0.17 ns)
+     - 0.2 ns
+   * - insertion, at most
+     - 3.5 ns
+
+The ungated branch, which serves the scheduler, the combiner and the core ends of the crossings, has no gate and gets a buffer in its place, so that both branches can be balanced within 0.6 ns. The SRAM clock pins are balanced like flops, and their internal delay is not in the typical model. The clock script measures insertion and skew on each clock tree at the slow corner, and the run records give the figures. clk_smp and clk_ahb have no insertion limit of their own. Their port budgets are counted from the mean clock arrival at the port registers.
+
+Idle power
+~~~~~~~~~~
+
+With no request queued and all three clocks running, the standard-cell power must be at most 15% of the full-load power of the workload run. In that state both unit gates are closed, and only the core trunk up to the gates, the scheduler with its enable-gated registers, the synchronizers, the capture unit with its counts, and the register file still switch. The gates near the root make the idle power small because the clock tree's own switching dominates standard-cell power while the engine waits. The idle run of the testbench gives the activity, and the idle power script on the routed netlist gives the ratio, which the run records hold.

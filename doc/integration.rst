@@ -1,0 +1,153 @@
+YAMBA-ACQ integration notes
+===========================
+
+``yamba_acq`` is a hard block on sky130hd with nine SRAM macros, a core of about 2,270 by 1,615 um and a margin of 10 um around it. The exact outline is the one in its LEF. The block is delivered twice, as ``yamba_acq`` and as ``yamba_acq_eco``, the ECO for the late kit update. The ECO keeps the outline, pins, macro placement and clock gates, so either one fits the same place in the chip. The ports, registers and reset outcomes are specified in the interface document, and the engine, its clocking and its floorplan in the specification.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 14 16
+
+   * - Edge
+     - Pins
+     - Clock
+     - Layer
+   * - west
+     - ``smp_l1_data[3:0]``, ``smp_l1_valid``, ``smp_l5_data[3:0]``, ``smp_l5_valid``, ``smp_epoch``, ``clk_smp``, ``rst_smp_n``
+     - clk_smp
+     - met3
+   * - north
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``, ``irq``, ``clk_ahb``, ``rst_ahb_n``
+     - clk_ahb
+     - met2
+   * - south
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     -
+     - met2
+   * - east
+     - none
+     -
+     -
+
+The sample bus should come from the front end to the west edge and the AHB-Lite port from the fabric to the north edge. Every output is driven straight from a register, and the sample bus is registered at its pins. The block obstructs met1 to met4 over its whole area and uses met5 only for its supply straps, so the chip routes no signal across it.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Relation
+   * - ``clk_core``
+     - 81.84 MHz
+     - 25 MHz
+     - asynchronous in function mode
+   * - ``clk_smp``
+     - 40.96 MHz, the front-end sample clock
+     - 25 MHz
+     - asynchronous in function mode
+   * - ``clk_ahb``
+     - 50 MHz, the fabric clock
+     - 25 MHz
+     - asynchronous in function mode
+
+In shift mode the three clocks must come from one tester source. In function mode they may have any phase relation, since every crossing inside the block is synchronized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Clock
+   * - ``smp_*``
+     - 10 ns
+     -
+     - clk_smp
+   * - ``ahb_*``
+     - 10 ns
+     - 9 ns
+     - clk_ahb
+   * - ``irq``
+     -
+     - 8 ns
+     - clk_ahb
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 4 ns
+     - 4 ns
+     - clk_core, shift mode
+
+The minimum delay is zero on every port. The budgets of the sample, AHB and interrupt ports apply in function mode. Every budget is counted from the mean arrival of the clock at the port registers of the block, not from the clock pin. The Liberty model gives the arcs from the clock pins with the insertion delay of the block included, and the chip times the interface from that model. The block bounds every path from a reset port at one period of the clock of its domain. ``scan_en`` and ``test_mode`` are static in function mode.
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset may be asserted at any time, alone or with the others, and the resets may be released in any order. ``rst_core_n`` and ``rst_smp_n`` may be released asynchronously. ``rst_ahb_n`` must be released synchronously to ``clk_ahb``, as AHB-Lite requires, because the AHB front end uses it without a synchronizer.
+
+Every reset must be held low for at least 100 ns while all three clocks run. At power-up all three resets are held low until the clocks have run for at least 100 ns. A master may start a transfer in the first cycle after ``rst_ahb_n`` rises, and the slave then inserts at most three wait states. What each reset clears, and what software sees afterwards, is given in the interface document, section Resets.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks and resets
+   * - function
+     - 0
+     - 0
+     - as above
+   * - shift
+     - 1
+     - 1
+     - three clocks at 25 MHz from one source, resets high
+   * - scan capture
+     - 0
+     - 1
+     - three clocks at 25 MHz from one source, resets under tester control
+
+There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Their lengths differ by at most one flop, and the length is given in the run records. ``test_mode`` opens every clock gate and passes each reset port straight to its flops.
+
+Power
+-----
+
+The block has one supply and its ground, VPWR and VGND. Its supply pins are horizontal met5 straps, 1.6 um wide at a pitch of 55.2 um, running across the whole block. They are the part of the chip's met5 grid that lies over the block, so the chip grid must use the same pitch and track positions there and connect every strap at both the west and the east edge.
+
+The static drop inside the block is at most 3% of the supply on each rail, counted from these pins, and it is the block's whole share. The drop along the straps belongs to the chip. With both ends fed, a strap of 40.8 ohm carries 1/29 of the block current ``I`` and drops ``I`` times 0.18 ohm at its middle, 4.4 mV for the 25 mA of the nine macros at 5 mW each. Fed from one end it drops four times as much. The standard-cell current comes from the power figure in the run records.
+
+Hand-off views
+--------------
+
+The Makefile builds these views for ``yamba_acq`` and for ``yamba_acq_eco`` from their routed databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - View
+     - Content
+   * - GDS
+     - Layout of the routed block.
+   * - LEF
+     - Abstract with the outline, signal pins on met2 and met3, supply pins on met5, and obstructions on met1 to met4 over the whole block.
+   * - Liberty
+     - Timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, from the extracted block.
+   * - netlist
+     - Gate-level Verilog of the final block, with the SRAM macros as instances.
+   * - SPEF
+     - Extracted parasitics of the routed block.
+   * - SDC
+     - Constraints of the function and shift modes, as used for sign-off.
+
+The SRAM macros have a typical timing model only, so every arc of the Liberty model that passes through a macro is an estimate.
