@@ -218,7 +218,7 @@ Every request gives one or two result records, the last of them marked. A record
    * - 0
      - 5:0
      - ``prn``
-     - Satellite of the request (0 for a capture command).
+     - Satellite field of the request as written (0 for a capture command).
    * - 0
      - 9:6
      - ``tag``
@@ -234,7 +234,7 @@ Every request gives one or two result records, the last of them marked. A record
    * - 0
      - 15
      - ``candidate``
-     - 0 for the best candidate, 1 for the second.
+     - 0 for the best candidate or the first detection, 1 for the second.
    * - 0
      - 31:16
      - ``l1_epoch``
@@ -242,7 +242,7 @@ Every request gives one or two result records, the last of them marked. A record
    * - 1
      - 16:0
      - ``doppler``
-     - Doppler of the L1 bin of the detection in hertz, two's complement.
+     - Doppler of the L1 bin of the detection in hertz, two's complement. For a ``CONFIRMED`` record it is that of the detection whose window holds the candidate.
    * - 2
      - 9:0
      - ``l1_lag``
