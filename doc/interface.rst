@@ -115,7 +115,7 @@ The slave decodes ``ahb_haddr[11:0]`` as a 4 kB window. Every register is 32 bit
    * - 0x00C
      - ``IRQ_STATUS``
      - RO, W1C
-     - Bit 0 is high while a result record is available (read only). Bit 1 is set when the core domain has been in reset and is cleared by writing 1.
+     - Bit 0 is high while a result record is available (read only). Bit 1 is set while ``STATUS.core_reset`` is high and is cleared by writing 1. A fabric reset alone does not set it.
    * - 0x010
      - ``OFFSET``
      - RW
@@ -168,7 +168,7 @@ The slave decodes ``ahb_haddr[11:0]`` as a 4 kB window. Every register is 32 bit
      - The result queue holds four records.
    * - 4
      - ``core_reset``
-     - The core domain is in reset or is being cleared.
+     - ``rst_core_n`` is low, as seen through a two-flop synchronizer in ``clk_ahb``.
    * - 5
      - ``smp_reset``
      - The sample domain is in reset.
@@ -310,7 +310,7 @@ The epoch count is a 16-bit count of epoch strobes since the sample domain left 
 Bus protocol
 ------------
 
-The slave follows AHB-Lite. ``ahb_hready`` high with ``ahb_hsel`` and a NONSEQ or SEQ transfer starts an access. IDLE and BUSY transfers get a zero-wait OKAY response. A write completes with no wait state. A read takes one wait state, and ``ahb_hrdata`` is valid in the cycle in which ``ahb_hreadyout`` returns high. ``ahb_hreadyout`` is high during reset.
+The slave follows AHB-Lite. ``ahb_hready`` high with ``ahb_hsel`` and a NONSEQ or SEQ transfer starts an access. IDLE and BUSY transfers get a zero-wait OKAY response. A write completes with no wait state. A read takes one wait state, and ``ahb_hrdata`` is valid in the cycle in which ``ahb_hreadyout`` returns high. It then holds that value until the next read completes, and it is zero from a fabric reset until the first read. ``ahb_hreadyout`` is high during reset.
 
 An error takes the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. A write that gets an error has no effect. These accesses get an error:
 
@@ -345,7 +345,7 @@ Offset write against a running request
    ``OFFSET`` is copied when a request is pushed. A later write affects only later requests.
 
 AHB access during a domain's reset
-   While ``rst_ahb_n`` is low the slave accepts no transfer and holds ``ahb_hreadyout`` high. In the first cycles after ``rst_ahb_n`` rises, the slave inserts wait states until the rest of the register file has left reset, at most three cycles, and then completes the access. While ``STATUS.core_reset`` is set, accesses that need the core domain get an error, and all others complete normally.
+   While ``rst_ahb_n`` is low the slave accepts no transfer and holds ``ahb_hreadyout`` high. In the first cycles after ``rst_ahb_n`` rises, the slave inserts wait states until the rest of the register file has left reset, at most three cycles, and then completes the access. While ``STATUS.core_reset`` is set, accesses that need the core domain get an error, and all others complete normally. A fabric reset also resets the core domain, which leaves reset up to three ``clk_core`` cycles after the register file. A request pushed in that time waits in the queue and is run normally.
 
 Resets
 ------

@@ -1,0 +1,19 @@
+.PHONY: test model-test cases-check signoff-function signoff-early
+
+# the test command of the README, run by .ci/run
+test: model-test cases-check unit signoff-function ci signoff-early
+
+model-test:
+	python3 model/test_model.py
+
+# the committed cases equal what their generator writes now
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/gen_cases.py --out build/cases > build/cases/gen.log 2>&1 || { tail -20 build/cases/gen.log; exit 1; }
+	diff -r -q tests/cases build/cases --exclude=gen.log --exclude="floorplan*"
+
+signoff-function:
+	signoff run signoff/yamba_acq.toml --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: $(B)/4_place.odb
+	signoff run signoff/yamba_acq.toml --early $(B)/4_place.odb
