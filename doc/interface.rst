@@ -200,7 +200,7 @@ There are two kinds of request.
 
 A search that follows a capture command in the queue uses the record of that command. A capture command that is queued behind searches waits for them to end. A search never sees a record that is half written, because no capture runs while a search runs.
 
-The satellite must be 1 to 32. A search with another value is not run and gives one record with status 8.
+The satellite must be 1 to 32. A search with another value is not run and gives one record with status 8, whether or not a record is valid. A capture command makes the current record invalid when it is armed, and only its successful completion makes the new one valid. A sample domain reset while no capture is pending leaves the record valid. A capture or window that would be armed while the sample domain is in reset is not armed, and the request ends at once with status 6.
 
 Result records
 --------------
@@ -246,7 +246,7 @@ Every request gives one or two result records, the last of them marked. A record
    * - 2
      - 9:0
      - ``l1_lag``
-     - L1 code phase ``t1`` in L1 samples, 0 to 1023.
+     - L1 code phase in L1 samples, 0 to 1023: the detection's lag ``t1``, or for a ``CONFIRMED`` record the L1 lag to which the candidate's L5 lag maps.
    * - 2
      - 29:16
      - ``l5_phase``
