@@ -45,7 +45,7 @@ module combiner (
     reg distance_valid;
     reg update_valid;
 
-    // front half: surface fields and combined power
+    // front half, surface fields and combined power
     reg [12:0] front_l1_power;
     reg [12:0] front_l5_power;
     reg [9:0] front_l1_lag;
@@ -53,7 +53,7 @@ module combiner (
     reg [6:0] sum_low;
     reg sum_carry;
 
-    // back half: compares against the held candidates
+    // back half, compares against the held candidates
     reg [13:0] back_power;
     reg [12:0] back_l1_power;
     reg [12:0] back_l5_power;

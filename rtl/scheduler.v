@@ -480,7 +480,7 @@ module scheduler #(
         end
     end
 
-    // stage a: register the surface word, and the distance of its lower lag from the first detection
+    // stage a, the surface word and the distance of its lower lag from the first detection
     always @(posedge clk) begin
         if (scan_fetch2) begin
             scan_a_low <= corr_l1_surf_rd_data[15:0];
@@ -490,7 +490,7 @@ module scheduler #(
         end
     end
 
-    // stage b: the second pass skips lags within 26 of the first detection
+    // stage b, the second pass skips lags within 26 of the first detection
     wire [9:0] high_distance = {~scan_a_distance[9], scan_a_distance[8:0]};
     wire low_near = (scan_a_distance <= 10'd26) || (scan_a_distance >= 10'd998);
     wire high_near = (high_distance <= 10'd26) || (high_distance >= 10'd998);
@@ -505,7 +505,7 @@ module scheduler #(
         end
     end
 
-    // stage c: stronger lag of the word, the lower lag on a tie
+    // stage c, stronger lag of the word, the lower lag on a tie
     wire take_high = scan_b_high_ok && (!scan_b_low_ok || (scan_b_high[12:0] > scan_b_low[12:0]));
 
     always @(posedge clk) begin
@@ -523,7 +523,7 @@ module scheduler #(
         end
     end
 
-    // stage d: running best, an equal power replaces only an upper lag
+    // stage d, running best, where on equal power a lower half lag replaces an upper half one
     wire scan_take = scan_c_valid && scan_c_hit
                   && (!scan_found || (scan_c_power > det1_power)
                       || ((scan_c_power == det1_power) && !scan_c_upper && det1_lag[9]));
@@ -692,7 +692,8 @@ module scheduler #(
                 DOPPLER:
                     result_status <= first_detected ? DETECTED : NO_DETECTION;
                 CAPTURE_ARM:
-                    result_status <= SAMPLE_RESET;
+                    if (smp_in_reset)
+                        result_status <= SAMPLE_RESET;
                 CAPTURE_WAIT:
                     if (smp_in_reset)
                         result_status <= SAMPLE_RESET;
