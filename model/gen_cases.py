@@ -103,6 +103,58 @@ def expect(index, status, count=None, l1_lag=None, l5_phase=None, doppler=None,
     return check
 
 
+class WatchedCombiner(model.Combiner):
+    """Notes each second candidate that a new best empties, with its offset from the new best."""
+
+    def __init__(self):
+        super().__init__()
+        self.emptied = []
+
+    def update(self, candidate):
+        second = self.second
+        super().update(candidate)
+        if second is not None and self.second is None:
+            offset = (candidate["position"] - second["position"]) % model.L5_SAMPLES_PER_MS
+            if offset > model.NEAR_L5:
+                offset -= model.L5_SAMPLES_PER_MS
+            self.emptied.append((offset, second["position"]))
+
+
+def emptied_seconds(width, l1, l5, words):
+    """Replays the combiner of one search on a record captured from the start of l1."""
+    push, doppler, threshold, offset = words
+    prn = push & 0x3F
+    first = model.sign_extend(doppler, 16)
+    step = (doppler >> 16) & 0xFFF
+    engine = model.Engine(width, l1, l5)
+    engine.capture()
+    power, bins = engine.l1_search(prn, first, step, ((push >> 8) & 7) + 1)
+    combiner = WatchedCombiner()
+    for t1 in (t for t in model.detect(power) if power[t] > threshold):
+        start = model.window_start(t1, model.sign_extend(offset, 14))
+        power5 = engine.l5_window(prn, first + int(bins[t1]) * step, start)
+        for lag in range(model.L5_LAGS):
+            t = model.mapped_lag(t1, lag)
+            combiner.update({"power": int(power[t]) + int(power5[lag]),
+                             "position": (start + lag) % model.L5_SAMPLES_PER_MS})
+    return combiner.emptied
+
+
+def expect_emptied(width, l1, l5, requests, index, offset):
+    """Exactly one second is emptied, by a new best at the given offset from it, and the
+    records give another second."""
+    def check(records):
+        emptied = emptied_seconds(width, l1, l5, requests[index])
+        if [e[0] for e in emptied] != [offset]:
+            return "request {}: seconds emptied at offsets {} not [{}]".format(
+                index, [e[0] for e in emptied], offset)
+        mine = [fields(r) for r in records if fields(r)["tag"] == index % 16]
+        if len(mine) != 2 or mine[1]["l5_phase"] == emptied[0][1]:
+            return "request {}: no second other than the emptied one".format(index)
+        return None
+    return check
+
+
 def expect_detections(index, d1=None, d2=None, detected=None):
     """Checks on the L1 detections of a search, taken from the engine trace."""
     def check(trace):
@@ -160,6 +212,39 @@ def workload():
     return Scenario("workload", width, l1, l5, requests, about, checks)
 
 
+# Near rule across two windows. L1 replicas at lags t, t + 15 and t + 30 give the detections
+# t (first bin) and t + 30 (last bin), whose L5 windows overlap, and the middle one lifts the
+# L1 power of the overlap. Two L5 replicas at the first bin's Doppler become the best and the
+# second candidate of the first window. A third, at the last bin's Doppler, is seen by the
+# second window only, where it beats the best between the two and one position after the
+# second, so that second is emptied.
+NEAR_FIRST_BIN = -4000
+NEAR_STEP = 4095
+NEAR_BINS = 4
+NEAR_LAST_BIN = NEAR_FIRST_BIN + (NEAR_BINS - 1) * NEAR_STEP
+NEAR_SEED = 149
+NEAR_L1_LEVELS = (-15.0, -15.6, -16.0)
+NEAR_L5_LEVELS = (-7.0, -7.6, -7.0)
+
+
+def l5_replica(prn, doppler, position, snr_db, rng):
+    return satellite(prn, doppler, 0, snr_db, rng, amplitude=0.0, l5_delay=float(position),
+                     l5_amplitude=signals.snr_amplitude(snr_db))
+
+
+def near_rule_signals(prn, t1, positions, rng):
+    """positions: L5 replicas that become the best, the second and the late best."""
+    best, second, late = positions
+    return [
+        satellite(prn, NEAR_FIRST_BIN, t1, NEAR_L1_LEVELS[0], rng, l5=False),
+        satellite(prn, NEAR_FIRST_BIN, t1 + 15, NEAR_L1_LEVELS[1], rng, l5=False),
+        satellite(prn, NEAR_LAST_BIN, t1 + 30, NEAR_L1_LEVELS[2], rng, l5=False),
+        l5_replica(prn, NEAR_FIRST_BIN, best, NEAR_L5_LEVELS[0], rng),
+        l5_replica(prn, NEAR_FIRST_BIN, second, NEAR_L5_LEVELS[1], rng),
+        l5_replica(prn, NEAR_LAST_BIN, late, NEAR_L5_LEVELS[2], rng),
+    ]
+
+
 def edges():
     width = 16
     seed = 202
@@ -170,7 +255,9 @@ def edges():
         satellite(14, -32700.0, 400, -10.0, rng),
         satellite(22, 61300.0, 777, -10.0, rng),
     ]
-    l1, l5 = signals.streams(sats, rng)
+    # own generator, so that the noise does not depend on these signals
+    near = near_rule_signals(18, 600, (6149, 6146, 6147), np.random.default_rng(NEAR_SEED))
+    l1, l5 = signals.streams(sats + near, rng)
     threshold = 150
     requests = [
         capture(),
@@ -179,6 +266,7 @@ def edges():
         search(14, -32768, 250, 3, threshold, l5=True),
         search(22, 32767, 4095, 8, threshold, l5=True),
         search(5, 1000, 500, 1, 8191),
+        search(18, NEAR_FIRST_BIN, NEAR_STEP, NEAR_BINS, 100, l5=True),
     ]
     checks = [
         expect(1, model.STATUS_CONFIRMED, l1_lag=0, l5_phase=0, doppler=1000),
@@ -186,8 +274,14 @@ def edges():
         expect(3, model.STATUS_CONFIRMED, l1_lag=400, l5_phase=4000, doppler=-32768),
         expect(4, model.STATUS_CONFIRMED, l1_lag=777, l5_phase=7770, doppler=61432),
         expect(5, model.STATUS_NO_DETECTION, l1_lag=0),
-        expect_detections(1, d1=0),
-        expect_detections(2, d1=1023),
+        # one window each keeps every record within the testbench's wait of 3 ms
+        expect_detections(1, d1=0, detected=1),
+        expect_detections(2, d1=1023, detected=1),
+        expect_detections(3, detected=1),
+        expect_detections(4, detected=1),
+        expect_detections(6, d1=600, d2=630, detected=2),
+        expect(6, model.STATUS_CONFIRMED, count=2, l5_phase=6147, doppler=NEAR_LAST_BIN, tolerance=0),
+        expect_emptied(width, l1, l5, requests, 6, 1),
     ]
     about = (
         "Limits of lag and Doppler. Four satellites at -10 dB per sample (seed {seed}): PRN 5 at "
@@ -197,8 +291,16 @@ def edges():
         "3 bins, detection in bin 0), a search of 8 bins of 4095 Hz from 32767 Hz whose last bin "
         "61432 Hz detects PRN 22 (both ends of the L1 and L5 NCO step conversion), and a one-bin "
         "search of PRN 5 with threshold 8191, which no power can exceed (NO_DETECTION). "
-        "FFT_WIDTH 16."
-    ).format(seed=seed)
+        "Request 6 (PRN 18, 4 bins of 4095 Hz from -4000 Hz, threshold 100) covers the "
+        "combiner's near rule across two windows. L1 replicas at lags 600 ({first} Hz), 615 and "
+        "630 ({last} Hz) give detections at 600 and 630, whose L5 windows overlap. L5 replicas "
+        "at positions 6149 and 6146 with the Doppler of the first bin become the best and the "
+        "second candidate of the first window. A replica at 6147 with the Doppler of the last "
+        "bin is seen by the second window only. It beats the best and lies one position after "
+        "the second, which is emptied, so the records give 6147 and a later candidate of the "
+        "second window. The signals of request 6 come from their own generator (seed "
+        "{near_seed}). FFT_WIDTH 16."
+    ).format(seed=seed, first=NEAR_FIRST_BIN, last=NEAR_LAST_BIN, near_seed=NEAR_SEED)
     return Scenario("edges", width, l1, l5, requests, about, checks)
 
 

@@ -460,7 +460,9 @@ module yamba_acq_tb;
   integer monitor_extra;
   reg monitor_error_first;
   integer ahb_release_cycles;
+  integer ahb_reset_cycles;
   integer transfers_seen;
+  reg hrdata_cleared;
 
   task automatic monitor_end(input reg error);
     if (monitor_trans[1] == 1'b0) begin
@@ -490,10 +492,26 @@ module yamba_acq_tb;
           fail("ahb_hreadyout is not high during reset");
         if (ahb_hresp !== 1'b0)
           fail("ahb_hresp is high during reset");
+        // The edge that meets the assertion is skipped, because the reset may reach the
+        // register after this process has run.
+        if (ahb_reset_cycles > 0 && ahb_hrdata !== 32'h0)
+          fail($sformatf("ahb_hrdata %08h during a fabric reset", ahb_hrdata));
+        hrdata_cleared = 1'b1;
         monitor_active = 1'b0;
         ahb_release_cycles = 0;
+        ahb_reset_cycles = ahb_reset_cycles + 1;
       end else begin
         ahb_release_cycles = ahb_release_cycles + 1;
+        ahb_reset_cycles = 0;
+
+        // zero read data until the first read after a fabric reset
+        if (hrdata_cleared) begin
+          if (monitor_active && monitor_trans[1] && !monitor_write && (ahb_hreadyout || ahb_hresp))
+            hrdata_cleared = 1'b0;
+          else if (ahb_hrdata !== 32'h0)
+            fail($sformatf("ahb_hrdata %08h after a fabric reset and before the first read", ahb_hrdata));
+        end
+
         if (monitor_active) begin
           if (ahb_hresp) begin
             if (!monitor_error_first) begin
@@ -1470,15 +1488,53 @@ module yamba_acq_tb;
       next_tag_model = 0;
   endtask
 
-  // A capture still pending after a sample reset is ended by another one.
+  // request queue fields of STATUS
+  task automatic check_queue_status(input [31:0] status, input integer queued, input string what);
+    if (status[18:16] > queued || status[REQ_EMPTY] != (status[18:16] == 3'd0) || status[REQ_FULL] != (status[18:16] == 3'd4))
+      fail($sformatf("%s: STATUS %08h with at most %0d requests queued", what, status, queued));
+  endtask
+
+  // A capture still pending after a sample reset is ended by another one. After a fabric reset
+  // STATUS is read back-to-back around a push, because the queue must read as empty from the
+  // first access on.
   task automatic after_reset_body(input integer kind, input integer step, input string what);
     integer k;
+    integer queued;
+    integer tag;
+    tag = next_tag_model;
     seq_clear;
     seq_read_word(ADDR_STATUS);
     seq_read_word(ADDR_ID);
+    if (kind >= 2) begin
+      repeat (3) seq_read_word(ADDR_STATUS);
+      seq_write_word(ADDR_REQ_PUSH, push_word(6'd47, 1, 1'b0, 1'b0));
+      repeat (4) seq_read_word(ADDR_STATUS);
+    end
     bus_call(kind >= 2);
     if (seq_error[0] || seq_error[1])
       fail($sformatf("%s %0d: STATUS or ID read in the first cycle after reset %0d got ERROR", what, step, kind));
+
+    // queue after a fabric reset
+    if (kind >= 2) begin
+      queued = 0;
+      for (k = 0; k < seq_count; k = k + 1) begin
+        if (seq_write[k]) begin
+          if (!seq_error[k]) begin
+            queued = 1;
+            expect_record(record_word0(6'd47, 4'(tag), BAD_REQUEST), 0, 0, 0, 0, seq_done[k], 1'b0, 1'b0, -1);
+            next_tag_model = (next_tag_model + 1) % 16;
+          end else if (!seq_rdata[k - 1][CORE_RESET] && !seq_rdata[k + 1][CORE_RESET]) begin
+            fail($sformatf("%s %0d: push after reset %0d got ERROR between two reads of STATUS.core_reset clear", what, step, kind));
+          end
+        end else if (seq_addr[k] == ADDR_STATUS) begin
+          if (seq_error[k])
+            fail($sformatf("%s %0d: STATUS read %0d after reset %0d got ERROR", what, step, k, kind));
+          else
+            check_queue_status(seq_rdata[k], queued, $sformatf("%s %0d: STATUS read %0d after reset %0d", what, step, k, kind));
+        end
+      end
+    end
+
     wait_ready(5000.0);
     for (k = 0; k < 12 && exp_head != exp_tail; k = k + 1) begin
       serve_quiet(3000.0);
@@ -1577,6 +1633,10 @@ module yamba_acq_tb;
     reset_after = seq_rdata[2][CORE_RESET];
     if (seq_error[0] || seq_error[2] || seq_error[3])
       fail($sformatf("STATUS or ID read in the first cycle after the %s reset got ERROR", domain));
+    if (domain == "fabric") begin
+      check_queue_status(seq_rdata[0], 0, "first STATUS read after a fabric reset");
+      check_queue_status(seq_rdata[2], seq_error[1] ? 0 : 1, "STATUS read after the first push after a fabric reset");
+    end
     if (seq_error[1])
       note($sformatf("push in the first cycle after the %s reset: ERROR, STATUS before %08h, after %08h", domain, seq_rdata[0], seq_rdata[2]));
     else
@@ -1748,6 +1808,7 @@ module yamba_acq_tb;
   endtask
 
   task automatic test_reset_ahb;
+    integer k;
     load_scenario("workload");
     power_on(200, 1'b0);
     watchdog_ns = 3.0 * MS;
@@ -1795,6 +1856,15 @@ module yamba_acq_tb;
     next_tag_model = 0;
     wait_ready(5000.0);
     check_quiet("after a fabric reset during a transfer");
+
+    // fabric resets after the engine has taken requests
+    for (k = 1; k <= 4; k = k + 1) begin
+      repeat (k + 1) push_made_ok(push_word(6'(48 + k), 1, 1'b0, 1'b0), BAD_REQUEST);
+      serve(20000.0);
+      #(0.001 * pick(20000));
+      apply_reset(2);
+      after_reset_body(2, k, "fabric reset after traffic");
+    end
 
     sweep_request_fifo(2, 10, 0.7 * AHB_PERIOD);
     sweep_result_fifo(2, 12);
@@ -2256,7 +2326,9 @@ module yamba_acq_tb;
     monitor_extra = 0;
     monitor_error_first = 1'b0;
     ahb_release_cycles = 0;
+    ahb_reset_cycles = 0;
     transfers_seen = 0;
+    hrdata_cleared = 1'b0;
     exp_head = 0;
     exp_tail = 0;
     records_checked = 0;
