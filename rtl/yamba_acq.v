@@ -1,4 +1,4 @@
-module yamba_acq #(parameter FFT_WIDTH = 16) (
+module yamba_acq #(parameter FFT_WIDTH = 14) (
     input         clk_core,
     input         rst_core_n,
     input         clk_smp,
