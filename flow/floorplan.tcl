@@ -1,0 +1,53 @@
+source $::env(FLOW_DIR)/common.tcl
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_constraints
+source $platform_dir/setRC.tcl
+
+# scan flops before the outline, which is sized with them
+set_dft_config -max_chains 8
+scan_replace
+
+# outline from the cell area at the target utilization, with the macros and their halos taken out
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set macro_widths {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_width [expr {[$master getWidth] / double($dbu)}]
+  set master_height [expr {[$master getHeight] / double($dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + ($master_width + 2 * $macro_halo) * ($master_height + 2 * $macro_halo)}]
+    lappend macro_widths $master_width
+  } else {
+    set cell_area [expr {$cell_area + $master_width * $master_height}]
+  }
+}
+# The widest macro row must fit, flush at both ends if need be. The height then keeps the utilization.
+set row_width [expr {[tcl::mathop::+ {*}[lrange [lsort -real -decreasing $macro_widths] 0 $macro_columns-1]] + ($macro_columns - 1) * $macro_spacing}]
+set core_area [expr {$cell_area / $utilization + $macro_area}]
+set core_width [expr {ceil(max(sqrt($core_area * $aspect_ratio), $row_width) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set margin_x [expr {round($core_margin / $site_width) * $site_width}]
+set margin_y [expr {round($core_margin / $row_height) * $row_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+  -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
+source $platform_dir/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set channel [open $report_dir/floorplan.txt w]
+puts $channel [format "cell area %.0f um2\nmacro area with halos %.0f um2\ncore %.2f x %.2f um, aspect %.2f\nutilization %.1f %%" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
+  [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+close $channel
+
+source $::env(BLOCK_DIR)/floorplan.tcl
+
+# taps, with rows cut around the macro halos
+tapcell -distance $tap_distance -tapcell_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_stage 2_floorplan

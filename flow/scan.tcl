@@ -1,0 +1,147 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
+
+proc buffered_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "A"} {
+    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  return $net
+}
+
+proc add_buffer {name from to} {
+  global block buffer_master
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  [$inst findITerm A] connect $from
+  [$inst findITerm X] connect $to
+  return $inst
+}
+
+# Test inputs are constant in function mode, where buffer_ports leaves them alone, so they get their
+# input buffers here.
+foreach port {scan_en test_mode} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "A"} {
+    continue
+  }
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  foreach term $loads {
+    $term disconnect
+    $term connect $buffered
+  }
+  set buffer [add_buffer ${port}_buffer $net $buffered]
+  set pin [lindex [[$block findBTerm $port] getBPins] 0]
+  $buffer setLocation [[$pin getBBox] xMin] [expr {[[$block getCoreArea] yMin]}]
+  $buffer setPlacementStatus PLACED
+}
+
+# scan flops by clock, placed order within each: bands of rows, alternating in x
+set band [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set ordered {}
+foreach clock $scan_clock_order {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst $clock]
+  }
+  lappend ordered {*}[lsort -integer -index 1 [lsort -integer -index 0 $flops]]
+}
+
+# chains of equal length within one flop
+set count [llength $ordered]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains)}]
+  set members [lrange $ordered $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  # A chain must not end on a synchronizer, so the last synchronizer flop trades places with a plain one.
+  for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
+    if {![regexp {_sync|u_rst_} [[lindex $members $index 2] getName]]} {
+      break
+    }
+  }
+  set last [expr {[llength $members] - 1}]
+  set swap [lindex $members $index]
+  lset members $index [lindex $members $last]
+  lset members $last $swap
+  lappend chains $members
+}
+
+# stitch
+set enable [buffered_net scan_en]
+set report [open $report_dir/scan_chains.txt w]
+set lockups 0
+set stale {}
+set chain 0
+foreach members $chains {
+  puts $report "chain $chain [llength $members] flops"
+  set net [odb::dbNet_create $block scan_in_$chain]
+  set buffer [add_buffer scan_in_buffer_$chain [[$block findBTerm "scan_in\[$chain\]"] getNet] $net]
+  $buffer setLocation {*}[[lindex $members 0 2] getLocation]
+  $buffer setPlacementStatus PLACED
+  set previous ""
+  foreach member $members {
+    lassign $member row key inst clock
+    [$inst findITerm SCE] disconnect
+    [$inst findITerm SCE] connect $enable
+    if {$previous ne "" && [lindex $previous 3] ne $clock} {
+      # lockup latch on the launching clock where the chain changes domain
+      set source [lindex $previous 2]
+      set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
+      [$latch findITerm D] connect $net
+      [$latch findITerm GATE_N] connect [[$source findITerm CLK] getNet]
+      set net [odb::dbNet_create $block scan_lockup_$lockups]
+      [$latch findITerm Q] connect $net
+      $latch setLocation {*}[$source getLocation]
+      $latch setPlacementStatus PLACED
+      puts $report "  lockup [$latch getName] [lindex $previous 3] to $clock"
+      incr lockups
+    }
+    [$inst findITerm SCD] disconnect
+    [$inst findITerm SCD] connect $net
+    puts $report "  [$inst getName] $clock"
+    set net [[$inst findITerm Q] getNet]
+    set previous $member
+  }
+
+  # the last flop takes over the scan output from the tie cell of the netlist
+  set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver [$output getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "X"} {
+    set input [[$driver getInst] findITerm A]
+    lappend stale [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    if {$driver ne "NULL"} {
+      $driver disconnect
+    }
+    set buffer [add_buffer scan_out_buffer_$chain $net $output]
+    $buffer setLocation {*}[[lindex $members end 2] getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  incr chain
+}
+close $report
+
+foreach net [lsort -unique $stale] {
+  if {[llength [$net getITerms]] == 1} {
+    set tie [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+    if {[[$tie findITerm HI] getNet] eq "NULL" && [[$tie findITerm LO] getNet] eq "NULL"} {
+      odb::dbInst_destroy $tie
+    }
+  }
+}
+utl::info FLW 3 "stitched $count scan flops into $scan_chains chains with $lockups lockup latches"

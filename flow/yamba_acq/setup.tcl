@@ -1,0 +1,95 @@
+set design yamba_acq
+set fft_width 14
+if {[info exists ::env(FFT_WIDTH)]} {
+  set fft_width $::env(FFT_WIDTH)
+}
+
+# sources
+if {[info exists ::env(RTL_FILES)]} {
+  set rtl_files $::env(RTL_FILES)
+} else {
+  set rtl_files [lsort [glob rtl/*.v]]
+}
+set sdc_func constraints/func.sdc
+set sdc_shift constraints/shift.sdc
+
+# kit
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib(slow) $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set cell_lib(fast) $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+
+# sram macros, typical view only
+set sram_masters {
+  sky130_sram_2kbyte_1rw1r_32x512_8
+  sky130_sram_1kbyte_1rw1r_32x256_8
+  sky130_sram_1kbyte_1rw1r_8x1024_8
+}
+set sram_lef {}
+set sram_lib_kit {}
+foreach master $sram_masters {
+  lappend sram_lef $kit_dir/sky130_sram_macros/lef/$master.lef
+  lappend sram_lib_kit $kit_dir/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib
+}
+
+# cells kept out of synthesis and repair
+set dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+}
+
+# synthesis
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_2
+set clock_gate_min_flops 4
+set abc_target_ps 12218
+set abc_driver sky130_fd_sc_hd__buf_4
+set abc_load_ff 10
+
+# floorplan
+set utilization 0.46
+set aspect_ratio 1.4
+set core_margin 10.0
+set macro_halo 10.0
+set macro_spacing 60.0
+set macro_columns 3
+set macro_top_pitch 6.9
+set macro_top_offset 0.8
+set flush_limit 14.0
+set channel_weights {south 1 l1 3 l5 3 north 2}
+set tap_distance 14
+
+# pins by edge
+set pin_sides {
+  left {clk_smp rst_smp_n smp_*}
+  top {clk_ahb rst_ahb_n ahb_* irq}
+  bottom {clk_core rst_core_n scan_* test_mode}
+}
+
+# routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# power grid
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 40.48
+set met5_width 1.6
+set met5_pitch 55.2
+
+# placement
+set place_density 0.70
+set thread_count 8
+
+# scan
+set scan_chains 8
+set scan_clock_order {clk_smp clk_ahb clk_core}

@@ -1,0 +1,172 @@
+source $::env(FLOW_DIR)/common.tcl
+if {[info exists ::env(CHECK_SETTINGS)]} {
+  source $::env(CHECK_SETTINGS)
+}
+set stage 4_place
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+read_db $build_dir/$stage.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+# utilization as the outline was sized: the netlist with scan flops, before any repair, over the core
+# less the macros and their halos
+set cell_area 0.0
+set macro_area 0.0
+set netlist [odb::dbDatabase_create]
+odb::read_db $netlist $build_dir/2_floorplan.odb
+foreach inst [[[$netlist getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + ([$master getWidth] / double($dbu) + 2 * $macro_halo) * ([$master getHeight] / double($dbu) + 2 * $macro_halo)}]
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set placed [expr {$cell_area / ($core_area - $macro_area)}]
+if {abs($placed - $utilization) > 0.01} {
+  lappend failures [format "utilization %.1f %% against %.0f %%" [expr {100 * $placed}] [expr {100 * $utilization}]]
+}
+
+# macros: orientation, long side horizontal, keep-out
+set halo [expr {round($macro_halo * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MX}} {
+      lappend failures "[$inst getName] is in [$inst getOrient]"
+    }
+    if {[$box getDX] < [$box getDY] && [[$inst getMaster] getWidth] > [[$inst getMaster] getHeight]} {
+      lappend failures "[$inst getName] stands upright"
+    }
+  }
+}
+foreach macro $macros {
+  set keep [$macro getBBox]
+  set box [$macro getHalo]
+  if {$box eq "NULL" || [$box xMin] != $halo || [$box yMin] != $halo || [$box xMax] != $halo || [$box yMax] != $halo} {
+    lappend failures "[$macro getName] has no $macro_halo um halo"
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      lappend failures "row [$row getName] enters the halo of [$macro getName]"
+    }
+  }
+}
+
+# Cells are held to the halos once legalized; global placement may still overlap them.
+if {![catch {check_placement}]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+      set keep [$macro getBBox]
+      if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+          [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+        lappend failures "[$inst getName] lies in the halo of [$macro getName]"
+      }
+    }
+  }
+}
+
+# pins on their edges
+set die [$block getDieArea]
+dict for {side patterns} $pin_sides {
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [string map {\\ {}} [$bterm getName]]]} {
+        continue
+      }
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set edge [dict get {left xMin right xMax top yMax bottom yMin} $side]
+      if {[$box $edge] != [$die $edge]} {
+        lappend failures "pin [$bterm getName] is not on the $side edge"
+      }
+    }
+  }
+}
+
+# routing layers: signals on met1 to met4
+if {$signal_layers ne "met1-met4"} {
+  lappend failures "signal layers $signal_layers"
+}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ni {met1 met2 met3 met4}} {
+          lappend failures "pin [$bterm getName] on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+}
+
+# scan chains, traced from each scan input to a scan output
+proc has_port {net pattern} {
+  foreach term [$net getBTerms] {
+    if {[string match $pattern [$term getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+# the net of the next scan element, through buffers that repair put in, or "out" at a scan output
+proc next_in_chain {net depth} {
+  if {[has_port $net scan_out*]} {
+    return out
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set pin [[$term getMTerm] getName]
+    if {$pin eq "SCD" || ($pin eq "D" && [string match sky130_fd_sc_hd__dlxtn_* [[$inst getMaster] getName]])} {
+      return [[$inst findITerm Q] getNet]
+    }
+  }
+  if {$depth > 0} {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[[$term getMTerm] getName] eq "A" && [string match *buf* [[$inst getMaster] getName]]} {
+        set found [next_in_chain [[$inst findITerm X] getNet] [expr {$depth - 1}]]
+        if {$found ne "NULL"} {
+          return $found
+        }
+      }
+    }
+  }
+  return NULL
+}
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]]} {
+    set net [$bterm getNet]
+    for {set steps 0} {$net ne "NULL" && $net ne "out" && $steps < 100000} {incr steps} {
+      set net [next_in_chain $net 6]
+    }
+    if {$net eq "out"} {
+      incr chains
+    }
+  }
+}
+if {$chains != $scan_chains} {
+  lappend failures "$chains scan chains reach a scan output, against $scan_chains"
+}
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts [format "floorplan check passed: utilization %.1f %%, %d macros, %d scan chains" [expr {100 * $placed}] [llength $macros] $chains]

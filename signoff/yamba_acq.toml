@@ -1,0 +1,44 @@
+include = "signoff/yamba_acq.limits.toml"
+design = "designs/yamba_acq.json"
+patience = 4
+
+[files]
+synth = "build/yamba_acq/1_synth.v"
+odb = "build/yamba_acq/6_final.odb"
+gds = "build/yamba_acq/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# quiet models with the kit's pins and read timing
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "AHB-Lite attributes that a register slave with single-word transfers does not use"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM Liberty sets 0.04 ns on these pins, which no cell meets; they are held to the SDC's 1.5 ns limit, and the flow repairs them to 0.5 ns"
