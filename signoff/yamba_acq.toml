@@ -42,3 +42,31 @@ reason = "AHB-Lite attributes that a register slave with single-word transfers d
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM Liberty sets 0.04 ns on these pins, which no cell meets; they are held to the SDC's 1.5 ns limit, and the flow repairs them to 0.5 ns"
+
+# scan ports, timed against clk_core in both modes
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# in shift mode the functional ports keep their function-mode budgets
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
