@@ -101,7 +101,7 @@ foreach members $chains {
       set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
       [$latch findITerm D] connect $net
       [$latch findITerm GATE_N] connect [[$source findITerm CLK] getNet]
-      set net [odb::dbNet_create $block scan_lockup_$lockups]
+      set net [odb::dbNet_create $block scan_lockup_q_$lockups]
       [$latch findITerm Q] connect $net
       $latch setLocation {*}[$source getLocation]
       $latch setPlacementStatus PLACED
