@@ -26,7 +26,7 @@ The plan of YAMBA-ACQ was reviewed against the requirements before design work b
      - A core reset after five pushes cleared only the read pointer of the request queue, and the core then ran five phantom requests from a four-entry queue. A sample reset alone cleared the capture unit's copy of the command toggle, so it captured again without a command while the L1 correlator was reading.
      - serious
      - Every reset clears both ends of each crossing that it touches, the far end synchronously through a two-flop synchronizer of the reset state, and the far end reads as empty or idle meanwhile. A core reset ends the running request. Each reset has a minimum length of 100 ns.
-     - ``+test=reset_core``, ``+test=reset_smp`` and ``+test=reset_ahb`` in mid-traffic with entries and toggles pending, then ``+test=reset_min`` at the minimum length.
+     - ``+test=reset_core``, ``+test=reset_smp`` and ``+test=reset_ahb`` in mid-traffic with entries and toggles pending, each with sweeps of resets at the minimum length of 100 ns across every cycle of a transfer between clocks and from random start states.
    * - R4
      - A master may start a transfer in the first cycle after ``rst_ahb_n`` rises, while a two-flop synchronizer still held the address-phase registers in reset. A request push completed OKAY and was lost.
      - serious
@@ -101,7 +101,7 @@ The plan of YAMBA-ACQ was reviewed against the requirements before design work b
      - A reset could make a toggle, command or Gray pointer change emerge in the far domain before the far end was cleared, and the far end took it as a transfer.
      - serious
      - Toggles and Gray pointers pass through four flops against two for the reset state, so the clear always arrives first.
-     - ``+test=reset_min``, a reset in each cycle of a transfer between clocks. The crossing check of sign-off.
+     - The minimum-length reset sweeps of ``+test=reset_core``, ``+test=reset_smp`` and ``+test=reset_ahb``, a reset in each cycle of a transfer between clocks. The crossing check of sign-off lists the synchronizers. Zero-delay simulation gives every synchronizer a fixed latency, so the order of clear and change rests on the four-against-two structure and is not shown by a test.
    * - C5
      - An AHB reset alone left the running request alive, and its result was delivered as the first record after the reset.
      - serious

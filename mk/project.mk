@@ -13,7 +13,7 @@ cases-check:
 	diff -r -q tests/cases build/cases --exclude=gen.log --exclude="floorplan*"
 
 signoff-function:
-	signoff run signoff/yamba_acq.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/yamba_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(B)/4_place.odb
 	signoff run signoff/yamba_acq.toml --early $(B)/4_place.odb
