@@ -38,7 +38,25 @@ Units
      - clk_ahb
      - AHB-Lite slave, registers, request and result queues, interrupt.
 
-The datapath width ``FFT_WIDTH`` (written W below) is a parameter of the top, from 14 to 16. The memories keep 16-bit I and Q fields whatever the width, with values sign-extended.
+The datapath width ``FFT_WIDTH`` (written W below) is a parameter of the top, from 14 to 16. The memories keep 16-bit I and Q fields whatever the width, with values sign-extended. The block is built at W = 14, the width whose synthesized size lies nearest the planned 38,000 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FFT_WIDTH
+     - Cells after synthesis
+     - Cell area (um2, before scan)
+   * - 14
+     - 36,890
+     - 245,000
+   * - 15
+     - 40,238
+     - 264,000
+   * - 16
+     - 42,874
+     - 276,000
+
+The counts come from the flow's synthesis (flattened, prefix adders, clock gating on ``sky130_fd_sc_hd__sdlclkp``, flops with a scan twin, delay-driven ABC mapping against 12.218 ns at ss_100C_1v60), buffers and ties included. The first synthesis of the whole design, at W = 16 with the same settings, gave 42,823 cells. At W = 14 the L5 correlation loses 0.6 to 0.9 dB against a floating-point correlator, and L1 loses none, by the model's scaling check.
 
 Data flow
 ---------
