@@ -10,7 +10,7 @@ model-test:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases > build/cases/gen.log 2>&1 || { tail -20 build/cases/gen.log; exit 1; }
-	diff -r -q tests/cases build/cases --exclude=gen.log --exclude="floorplan*"
+	diff -r -q tests/cases build/cases --exclude=gen.log --exclude="floorplan*" --exclude=scripts
 
 signoff-function:
 	signoff run signoff/yamba_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/function

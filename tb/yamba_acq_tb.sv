@@ -1073,6 +1073,9 @@ module yamba_acq_tb;
   task automatic power_on_body(input integer strobe_cycles, input reg strobes);
     stream_pos = MS_CYCLES - strobe_cycles - 1;
     epoch_enable = strobes;
+    // the resets start high, so that a netlist sees their falling edge from any start state
+    if ($realtime < 1.0)
+      #1;
     rst_core_n = 1'b0;
     rst_smp_n = 1'b0;
     rst_ahb_n = 1'b0;
@@ -2300,9 +2303,9 @@ module yamba_acq_tb;
     smp_l5_data = 4'h0;
     smp_l5_valid = 1'b0;
     smp_epoch = 1'b0;
-    rst_core_n = 1'b0;
-    rst_smp_n = 1'b0;
-    rst_ahb_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_ahb_n = 1'b1;
     ahb_hsel = 1'b0;
     ahb_haddr = 12'h0;
     ahb_htrans = IDLE;

@@ -1,0 +1,2 @@
+# a utilization target that the floorplan misses
+set utilization 0.60
