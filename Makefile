@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -exit
 COMMON := $(FLOW_DIR)/common.tcl $(BLOCK_DIR)/setup.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place repair legal cts picture ci check_floorplan check_floorplan_test clean_flow FORCE
+.PHONY: all synth floorplan pdn place repair legal cts groute droute route gds groute_trial report picture picture_routed ci check_floorplan check_floorplan_test clean_flow FORCE
 all: legal
 
 synth: $(B)/1_synth.v
@@ -24,12 +24,16 @@ place: $(B)/4_place.odb
 repair: $(B)/5_repair.odb
 legal: $(B)/6_legal.odb
 cts: $(B)/7_cts.odb
+groute: $(B)/8_groute.odb
+droute: $(B)/9_droute.odb
+route: $(B)/6_final.odb
+gds: $(B)/6_final.gds
 
 # stage keys
 $(B)/keys/synth: FORCE
 	@STAGE_SETTINGS="FFT_WIDTH=$(FFT_WIDTH)" $(KEY) $@ $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script $(BLOCK_DIR)/setup.tcl
 $(B)/keys/floorplan: $(B)/1_synth.v FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/floorplan.tcl $(BLOCK_DIR)/macros.tcl $(BLOCK_DIR)/floorplan.tcl
 $(B)/keys/pdn: $(B)/2_floorplan.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/pdn.tcl
 $(B)/keys/place: $(B)/3_pdn.odb FORCE
@@ -40,6 +44,12 @@ $(B)/keys/legal: $(B)/5_repair.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/legal.tcl
 $(B)/keys/cts: $(B)/6_legal.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/cts.tcl $(BLOCK_DIR)/clock.tcl
+$(B)/keys/groute: $(B)/7_cts.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/groute.tcl
+$(B)/keys/droute: $(B)/8_groute.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(FLOW_DIR)/droute.tcl
+$(B)/keys/final: $(B)/9_droute.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/final.tcl
 
 # stages
 $(B)/1_synth.v: $(B)/keys/synth
@@ -64,10 +74,51 @@ $(B)/6_legal.odb: $(B)/keys/legal
 	$(call openroad_stage,legal)
 $(B)/7_cts.odb: $(B)/keys/cts
 	$(call openroad_stage,cts)
+$(B)/8_groute.odb: $(B)/keys/groute
+	$(call openroad_stage,groute)
+$(B)/9_droute.odb: $(B)/keys/droute
+	$(call openroad_stage,droute)
+$(B)/6_final.odb: $(B)/keys/final
+	$(call openroad_stage,final)
+
+# stream from the final DEF, with the kit's layouts of the cells and srams
+# The kit's LEF paths in the layer file are made absolute, since KLayout reads relative ones from the DEF's
+# folder and drops the signal vias, with a warning only, when a path misses.
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+STREAM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+STREAM_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(wildcard $(KIT)/sky130_sram_macros/gds/sky130_sram_*_8.gds)
+$(B)/6_final.gds: $(B)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--output $(B)/klayout.lyt --lef-files $(STREAM_LEFS) $(wildcard $(B)/sram/*.lef) --reference-dir $(abspath $(B))
+	$(PYTHON_EXE) -c 'import os, re, sys; path = sys.argv[1]; text = open(path).read(); \
+		open(path, "w").write(re.sub(r"<lef-files>(.*?)</lef-files>", lambda m: "<lef-files>%s</lef-files>" % \
+		os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(path)), m.group(1))), text))' $(B)/klayout.lyt
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file="" \
+		-rd out_file=$(B)/6_final.gds.tmp -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/6_final_gds.log 2>&1 || (tail -20 $(B)/logs/6_final_gds.log; exit 1)
+	! grep -i "warn\|error" $(B)/logs/6_final_gds.log
+	mv $(B)/6_final.gds.tmp $@
 
 # layout picture of the placed block
 picture: $(B)/6_legal.odb
 	$(PYTHON_EXE) $(FLOW_DIR)/picture.py $(B)/6_legal.def runs/$(DESIGN)_placed.png
+
+# global route of the legal placement with few congestion iterations, to judge a floorplan
+groute_trial: $(B)/6_legal.odb
+	@mkdir -p $(B)/logs
+	TRIAL_FROM=6_legal $(OPENROAD) $(FLOW_DIR)/groute.tcl > $(B)/logs/trial_6_legal.log 2>&1 || (tail -20 $(B)/logs/trial_6_legal.log; exit 1)
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(B)/logs/trial_6_legal.log
+	$(PYTHON_EXE) $(FLOW_DIR)/picture.py $(B)/6_legal.def $(B)/reports/trial_6_legal.png $(B)/reports/trial_6_legal_congestion.rpt
+
+# timing of the final layout in each mode, one session a mode
+report: $(B)/6_final.odb
+	for mode in func shift; do \
+		MODE=$$mode $(OPENROAD) $(FLOW_DIR)/report.tcl > $(B)/logs/6_final_$$mode.log 2>&1 || { tail -20 $(B)/logs/6_final_$$mode.log; exit 1; }; \
+		grep FLW-0007 $(B)/logs/6_final_$$mode.log; \
+	done
+
+picture_routed: $(B)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_DIR)/picture.py $(B)/6_final.def runs/$(DESIGN)_routed.png
 
 # ci: the flow through global placement and its checks
 ci: $(B)/4_place.odb
@@ -82,7 +133,7 @@ check_floorplan: $(B)/4_place.odb
 # the floorplan check must reject a keep-out target that the floorplan misses
 check_floorplan_test: $(B)/4_place.odb
 	! CHECK_SETTINGS=tests/cases/floorplan_bad_halo.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_test.log 2>&1
-	grep -q "^FAIL .* has no 20.0 um halo" $(B)/logs/check_floorplan_test.log
+	grep -q "^FAIL .* has no 10.0 um halo" $(B)/logs/check_floorplan_test.log
 
 clean_flow:
 	rm -rf $(B)

@@ -608,7 +608,9 @@ In shift mode ``scan_en`` and ``test_mode`` are high and the three clocks run to
 Floorplan
 ---------
 
-The block is a rectangle with a core of about 1.4:1 and a margin of 10 um on each side of the core. The nine macros stand in a grid of three rows and three columns, each with its 683 um side (or the long side of a smaller macro) horizontal, in R0 or MX, and each with a halo of 10 um. Logic is placed in the channels along the long faces of the macro rows, in the gaps between macros and at the ends of the rows.
+The block is a rectangle with a core of about 1.4:1 and a margin of 10 um on each side of the core. The nine macros stand in a grid of three rows and three columns, each with its 683 um side (or the long side of a smaller macro) horizontal, in R0 or MX, and each with a keep-out of 30 um in which no cell is placed. Logic is placed in the channels along the long faces of the macro rows and in the open parts of the middle row. The gaps between the macros of a row and the ends of the rows are keep-out only, and they carry the wiring between the channels.
+
+The SRAM LEFs block met1 to met4 over each whole macro and no signal may use met5, so every wire of the block runs in the channels, gaps and strips. The keep-out is therefore sized for routing rather than for placement. With a halo of 10 um, the first legal placement needed 118.8% of the met1 to met4 capacity of its 0.87 mm2 of channels in a global route (met2 at 155%). The keep-outs are counted out of the core for the utilization, as the halos were, so the same 46% gives about 1.2 mm2 of channels. Each row ends 30 um inside the core, so that its keep-outs reach the core edges, and the width that the 1.4:1 outline leaves beyond the minimum spacing of 60 um goes into the gaps. A row is therefore never flush with the core edge, and a wire can reach the far face of an end macro without crossing it.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +631,7 @@ The block is a rectangle with a core of about 1.4:1 and a margin of 10 um on eac
 
 The 2 kB macro has its read data (``dout1``), ``clk1`` and ``addr1[1:0]`` on one long face, and its write data (``din0``), write mask, ``addr0[1:0]`` and ``addr1[8:7]`` on the other. The other port 0 pins lie on the west short face, and ``csb1`` with ``addr1[6:2]`` on the east short face. The read faces of each correlator's row therefore face the channel between that row and the middle row, where the butterfly, product, power and load logic of that correlator is placed (the L1 channel and the L5 channel). The write buses of the banks reach their write faces through the gaps between macros and along the strip between the row and the die edge. Each gap carries the read address of the macro on its west side and the write controls of the macro on its east side.
 
-In the middle row the capture unit lies between the west edge and the snapshot, whose port 0 controls face west. The scheduler and combiner lie between the two surfaces. The register file runs along the north edge, above the north row. The free height of the core beside the three rows is divided in the ratio 1, 3, 3 and 2 between the south strip, the L1 channel, the L5 channel and the north strip. Macro positions and orientations are refined from the pin map and the congestion map of the first placement, which also shows whether the channels carry the logic.
+In the middle row the capture unit lies between the west edge and the snapshot, whose port 0 controls face west. The scheduler and combiner lie between the two surfaces. The register file runs along the north edge, above the north row. The free height of the core beside the three rows is divided in the ratio 1.5, 3, 3 and 2 between the south strip, the L1 channel, the L5 channel and the north strip. The middle row is aligned at its top, so the L1 channel also gets the 30 um by which the snapshot is taller than the surfaces. Macro positions and orientations are refined from the pin map and the congestion map of the first placement, which also shows whether the channels carry the logic.
 
 Pins are placed on three edges, next to the logic that serves them: the sample bus on the west edge beside the capture unit, the AHB-Lite port and ``irq`` on the north edge along the register file, and the core clock, core reset and test ports on the south edge. The east edge has no pins. The list of pins by edge and layer is in the integration notes.
 

@@ -6,16 +6,22 @@ set_dont_use $dont_use
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 source $::env(BLOCK_DIR)/clock.tcl
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100
-detailed_placement
+report_clock_latency -scenes slow -include_internal_latency -digits 3 > $report_dir/7_cts_clock.txt
+report_clock_skew -scenes slow -include_internal_latency -digits 3 >> $report_dir/7_cts_clock.txt
+report_clock_skew -hold -scenes fast -include_internal_latency -digits 3 >> $report_dir/7_cts_clock.txt
+
+repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
+detailed_placement -max_displacement {1000 400}
 check_placement
 estimate_parasitics -placement
 report_stage 7_cts
+report_checks -path_delay min -group_path_count 20 -digits 3 > $report_dir/7_cts_hold.txt
+utl::info FLW 6 "7_cts worst hold slack: [format %.3f [sta::worst_slack_cmd min]]"
 
 write_stage 7_cts

@@ -5,7 +5,7 @@ source $platform_dir/setRC.tcl
 
 # conb_1 next to some cells breaks npc.2
 set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement -max_displacement {1000 200}
+detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

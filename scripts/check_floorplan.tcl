@@ -11,22 +11,46 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
-# utilization as the outline was sized: the netlist with scan flops, before any repair, over the core
-# less the macros and their halos
+# utilization as the outline was sized: the netlist with scan flops, before any repair, over the core less
+# the macros with their keep-outs, clipped to the core and counted once where they overlap
 set cell_area 0.0
-set macro_area 0.0
 set netlist [odb::dbDatabase_create]
 odb::read_db $netlist $build_dir/2_floorplan.odb
 foreach inst [[[$netlist getChip] getBlock] getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + ([$master getWidth] / double($dbu) + 2 * $macro_halo) * ([$master getHeight] / double($dbu) + 2 * $macro_halo)}]
-  } elseif {[$master getType] eq "CORE"} {
-    set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
 set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+      [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]]
+  }
+}
+set macro_area 0.0
+set xs [lsort -integer -unique [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
+foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+  set spans {}
+  foreach box $boxes {
+    if {[lindex $box 0] <= $x0 && [lindex $box 2] >= $x1} {
+      lappend spans [list [lindex $box 1] [lindex $box 3]]
+    }
+  }
+  set reach -1
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span bottom top
+    set bottom [expr {max($bottom, $reach)}]
+    if {$top > $bottom} {
+      set macro_area [expr {$macro_area + double($x1 - $x0) * ($top - $bottom) / $dbu / $dbu}]
+      set reach $top
+    }
+  }
+}
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set placed [expr {$cell_area / ($core_area - $macro_area)}]
 if {abs($placed - $utilization) > 0.01} {
@@ -34,7 +58,6 @@ if {abs($placed - $utilization) > 0.01} {
 }
 
 # macros: orientation, long side horizontal, keep-out
-set halo [expr {round($macro_halo * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

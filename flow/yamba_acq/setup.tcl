@@ -57,13 +57,13 @@ set abc_load_ff 10
 set utilization 0.46
 set aspect_ratio 1.4
 set core_margin 10.0
-set macro_halo 10.0
+set macro_halo 30.0
 set macro_spacing 60.0
 set macro_columns 3
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set flush_limit 14.0
-set channel_weights {south 1 l1 3 l5 3 north 2}
+set channel_weights {south 1.5 l1 3 l5 3 north 2}
 set tap_distance 14
 
 # pins by edge
@@ -87,8 +87,28 @@ set met5_width 1.6
 set met5_pitch 55.2
 
 # placement
-set place_density 0.70
+set place_density 0.60
 set thread_count 8
+
+# clock tree and repair
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_options {-sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 80 -balance_levels}
+set hold_margin 0.05
+
+# global route
+set groute_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
+set groute_iterations 30
+set trial_iterations 10
+
+# antennas
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set sram_gate_area 0.06
+
+# detailed route and fill
+set droute_iterations 64
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # scan
 set scan_chains 8

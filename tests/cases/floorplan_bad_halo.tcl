@@ -1,2 +1,2 @@
-# a keep-out target that the placed floorplan does not meet
-set macro_halo 20.0
+# a keep-out target that the placed floorplan does not meet, the 10 um of the first floorplan
+set macro_halo 10.0

@@ -1,0 +1,20 @@
+source $::env(FLOW_DIR)/common.tcl
+read_db $build_dir/8_groute.odb
+
+# a trial may stop the router early to see where its violations lie
+if {[info exists ::env(DROUTE_ITERATIONS)]} {
+  set droute_iterations $::env(DROUTE_ITERATIONS)
+}
+
+set arguments [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $droute_iterations \
+  -output_drc $report_dir/9_droute_drc.rpt -verbose 1]
+detailed_route {*}$arguments
+
+# antennas that the detailed wires break, one more route for each round of diodes
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  detailed_route {*}$arguments
+}
+check_antennas -report_file $report_dir/9_droute_antennas.txt
+
+write_stage 9_droute

@@ -1,0 +1,74 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# A trial routes a placement globally and stops early, to judge the floorplan before the tree is built.
+set trial [info exists ::env(TRIAL_FROM)]
+if {$trial} {
+  read_db $build_dir/$::env(TRIAL_FROM).odb
+  set name trial_$::env(TRIAL_FROM)
+  set iterations $trial_iterations
+} else {
+  read_db $build_dir/7_cts.odb
+  set name 8_groute
+  set iterations $groute_iterations
+}
+set ::clock_tree_built [expr {!$trial}]
+read_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# layer adjustments here only, since the placer reads them too
+dict for {layer adjustment} $groute_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+pin_access
+global_route -congestion_iterations $iterations -congestion_report_file $report_dir/${name}_congestion.rpt \
+  -allow_congestion -verbose
+if {$trial} {
+  exit
+}
+
+# timing on the routed wires
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {1000 400}
+global_route -end_incremental -congestion_report_file $report_dir/8_groute_repair_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement -max_displacement {1000 400}
+global_route -end_incremental -congestion_report_file $report_dir/8_groute_repair_congestion.rpt
+
+# The SRAM LEFs give their inputs no gate area, so the antenna checker would pass any wire into them. Each
+# input gets the area in the database and in a run-time copy of its LEF, which sign-off reads.
+foreach master_name $sram_masters {
+  set master [[ord::get_db] findMaster $master_name]
+  foreach term [$master getMTerms] {
+    if {[$term getIoType] eq "INPUT" && [$term getSigType] eq "SIGNAL" && ![$term hasDefaultAntennaModel]} {
+      [$term createDefaultAntennaModel] addGateAreaEntry $sram_gate_area
+    }
+  }
+}
+foreach lef $sram_lef {
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  regsub -all {(\n\s*DIRECTION\s+INPUT\s*;)} $text "\\1\n      ANTENNAGATEAREA $sram_gate_area ;" text
+  set channel [open $build_dir/sram/[file tail $lef] w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# antennas, with margin on the ratio
+repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+check_placement
+check_antennas -report_file $report_dir/8_groute_antennas.txt
+
+estimate_parasitics -global_routing
+report_stage 8_groute
+report_checks -path_delay min -group_path_count 20 -digits 3 > $report_dir/8_groute_hold.txt
+utl::info FLW 6 "8_groute worst hold slack: [format %.3f [sta::worst_slack_cmd min]]"
+
+write_stage 8_groute
