@@ -107,5 +107,10 @@ The plan of YAMBA-ACQ was reviewed against the requirements before design work b
      - serious
      - The AHB reset state clears the core domain and, through it, the capture control. Results carry the request tag.
      - ``+test=reset_ahb``.
+   * - R15
+     - At 46% with 10 um halos, the channels of the first legal placement held 0.87 mm2, and a global route on met1 to met4 needed 118.8% of their capacity (met2 at 155%), because the SRAM views block met1 to met4 over each macro and no signal may use met5.
+     - serious
+     - Each macro gets a 30 um keep-out, counted out of the core like the halo, and the rows end 30 um inside the core. Usage fell to 72 to 81%, but vertical overflow where wires cross the macro rows remains, so the macro arrangement is still open.
+     - Global route runs place2 and route1 to route3 (runs/), the floorplan check.
 
 Two budgets were close without a failing case. The clk_core insertion from a south pin to the north row was estimated at about 3.1 ns before derates against 3.5 ns, so the trunk runs to the die centre, and the clock script measures insertion and skew on the first clock tree. Idle power was estimated at about 10% of full load against 15%, and the idle power script measures it on the first routed netlist.

@@ -680,7 +680,7 @@ The read data of a macro arrives after the falling edge, so the register at edge
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Utilization is the standard-cell area of the synthesized netlist, scan flops included, divided by the core area less the macros and their 10 um halos. It is 46% at the first floorplan of the frozen RTL, which fixes the outline, and the outline then joins the block's limits. The macro sizes are taken from the macro LEF files.
+Utilization is the standard-cell area of the synthesized netlist, scan flops included, divided by the core area less the macros and their 30 um keep-outs, clipped to the core and counted once. It is 46% at the first floorplan of the frozen RTL, which fixes the outline, and the outline then joins the block's limits. The macro sizes are taken from the macro LEF files.
 
 .. list-table::
    :header-rows: 1
@@ -712,7 +712,7 @@ Utilization is the standard-cell area of the synthesized netlist, scan flops inc
      - 2.386
      - 2.579
 
-With 0.5 mm2 of standard cells, 46% asks for 1.087 mm2 of placement area, so the core is 3.666 mm2, about 2,270 by 1,615 um at 1.4:1. The cell area of the frozen netlist is given by the synthesis run record, and the outline follows from it in the same way. A row of three 2 kB macros with 60 um between them is 2,169 um long, which leaves about 50 um at each end of a 2,270 um row, 40 um of it outside the halo. The three rows are 1,280 um high (the snapshot sets the middle row at 446.46 um), which leaves about 335 um for the two channels and the two edge strips. The placed utilization is given by the placement run record. Note that the placement check of sign-off reports cells and macros over the core, which is about 79% for the same floorplan.
+The plan sized the outline with 10 um halos, as follows, before the first global route showed that its channels could not carry the wiring. With 0.5 mm2 of standard cells, 46% asks for 1.087 mm2 of placement area, so the core is 3.666 mm2, about 2,270 by 1,615 um at 1.4:1. The cell area of the frozen netlist is given by the synthesis run record, and the outline follows from it in the same way. A row of three 2 kB macros with 60 um between them is 2,169 um long, which leaves about 50 um at each end of a 2,270 um row, 40 um of it outside the halo. The three rows are 1,280 um high (the snapshot sets the middle row at 446.46 um), which leaves about 335 um for the two channels and the two edge strips. The placed utilization is given by the placement run record. Note that the placement check of sign-off reports cells and macros over the core, which is about 79% for the same floorplan. With the 30 um keep-outs and the 275,732 um2 of cells at FFT_WIDTH 14, the core is 2,241.12 by 1,602.08 um (3.590 mm2) at 45.7% (run route3).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -107,4 +107,12 @@ The stage then stopped. Repair on the global-route parasitics took 45 minutes (9
    [ERROR DPL-0036] Detailed placement failed.
    Error: groute.tcl, 36 DPL-0036
 
-Both legalizations in the global route stage now have the 400 um reach of the other stages. That change has not run. No detailed route, antenna check after routing, fill or GDS exists for this floorplan, and no router DRC count. The streaming step was tried on a DEF of the clock tree database: all cells and SRAMs found their layouts, with no warning, and the power vias were written.
+Both legalizations in the global route stage now have the 400 um reach of the other stages. That change has not run. A second session on the same tree database routed with 15 iterations and went straight to antenna repair, without timing repair. Its first round found 2,205 antenna violations and inserted 713 jumpers on 650 nets, which left 1,758. The legalization inside the antenna repair then failed on one register (``u_capture.first_epoch[9]_reg``), so that session wrote no database either:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 2205 antenna violations.
+   [INFO GRT-0302] Inserted 713 jumpers for 650 nets.
+   [INFO GRT-0012] Found 1758 antenna violations.
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+   [ERROR DPL-0036] Detailed placement failed. No detailed route, antenna check after routing, fill or GDS exists for this floorplan, and no router DRC count. The streaming step was tried on a DEF of the clock tree database: all cells and SRAMs found their layouts, with no warning, and the power vias were written.

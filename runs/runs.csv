@@ -1,6 +1,6 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
-place1,uncommitted,repair,0.043,0.000,,,,458000
-place2,uncommitted,legal,0.106,0.000,0.047,217339,,368500
-route1,uncommitted,global route trial,-1.942,-20.219,,105036,,346870
-route2,uncommitted,clock tree,-4.236,-105.592,0.000,96403,,375210
-route3,uncommitted,global route,0.036,-3.135,0.000,111078,,369900
+place1,ca5d613,repair,0.043,0.000,,,,458000
+place2,ca5d613,legal,0.106,0.000,0.047,217339,,368500
+route1,a222642,global route trial,-1.942,-20.219,,105036,,346870
+route2,a222642,clock tree,-4.236,-105.592,0.000,96403,,375210
+route3,a222642,global route,0.036,-3.135,0.000,111078,,369900

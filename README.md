@@ -8,7 +8,7 @@ YAMBA-ACQ is the dual-band L1/L5 GNSS acquisition engine of an industrial receiv
 
 ## Targets
 
-Figures come from the runs named, at the commit that the run table in runs/runs.csv gives (route3 is the flow of commit "Flow at route3"). Timing at ss_100C_1v60 uses placement parasitics, since nothing is extracted yet, and every path through an SRAM rests on its typical-only model, so those slacks are estimates.
+Figures come from the runs named, at the commit that the run table in runs/runs.csv gives (route3 is the flow of commit a222642, and the function checks are of commit 60ff690). Timing at ss_100C_1v60 uses placement parasitics, since nothing is extracted yet, and every path through an SRAM rests on its typical-only model, so those slacks are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
