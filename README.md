@@ -40,7 +40,7 @@ Figures come from the runs named, at the commit that the run table in runs/runs.
 | Scan shift through all eight chains | passes on route3 (chains of 563 and 564 flops) |
 | Four-state simulation | RTL and synthesized netlist pass; the placed netlist fails (see below) |
 
-These figures are from `signoff run --only lock,design,bench,coverage,mutants` at commit 60ff690. Two mutants survive. One is a read-pointer synchronizer stage of the request queue without its reset: a fabric reset of legal length flushes it from the already reset core side, so no legal test has shown it, although the bench checks the queue status back to back after every fabric reset. The other is the L1 correlator's busy flag without its reset, which survived once the bench began to start with its resets high; no test yet resets the core while that flag is set and then checks the next search, and that test is still to be written.
+These figures are from `signoff run --only lock,design,bench,coverage,mutants` at commit 60ff690. Two mutants survive. One is a read-pointer synchronizer stage of the request queue without its reset: a fabric reset of legal length flushes it from the already reset core side, so no legal test has shown it, although the bench checks the queue status back to back after every fabric reset. The other is the L1 correlator's busy flag without its reset. It survived once the bench began to start with its resets high, and no better test for it has been written yet.
 
 ## Open items
 
