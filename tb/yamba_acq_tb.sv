@@ -51,6 +51,7 @@ module yamba_acq_tb;
   // search budget of the specification, in core cycles
   localparam real BIN_BUDGET = 12500.0;
   localparam real CODE_BUDGET = 6300.0;
+  localparam real ONE_BIN_SEARCH = 6.0 + 6272.0 + 11984.0 + 1040.0 + 12.0;
 
   reg clk_core;
   reg clk_smp;
@@ -1090,21 +1091,43 @@ module yamba_acq_tb;
     check_quiet("after power-on reset");
   endtask
 
-  // capture and one-bin search
-  task automatic full_request_body(input string what, input reg search);
+  task automatic wait_irq(input reg level, input real limit_ns, input string what);
+    real start;
+    start = $realtime;
+    while (irq !== level && $realtime - start < limit_ns)
+      @(posedge clk_ahb);
+    if (irq !== level)
+      fail($sformatf("%s: irq not %0d within %0.1f us", what, level, limit_ns / 1000.0));
+  endtask
+
+  // The engine takes the queued search when the capture ends, so the search is timed from the
+  // capture record to its own record. Both pass through the result queue alike.
+  task automatic full_request_body(input string what);
     integer request;
+    integer cycles;
+    real capture_end;
     request = find_search(1);
     if (request < 0) begin
       fail($sformatf("bench: %s has no one-bin search without L5", scenario));
     end else begin
       wait_ready(5000.0);
+      ahb_write(ADDR_IRQ_ENABLE, 32'h1);
       push_made_ok(push_word(6'd0, 1, 1'b0, 1'b1), CAPTURED);
       resume_strobes(200);
       wait_strobe(20000.0);
       epoch_enable = 1'b0;
-      if (search)
-        push_scenario(request);
+      push_scenario(request);
+      wait_irq(1'b1, 1.5 * MS, $sformatf("%s, capture record", what));
+      capture_end = $realtime;
+      take_one(20000.0);
+      wait_irq(1'b0, 4.0 * AHB_PERIOD, $sformatf("%s, capture record popped", what));
+      wait_irq(1'b1, (ONE_BIN_SEARCH + 2000.0) * core_period, $sformatf("%s, search record", what));
+      cycles = $rtoi(($realtime - capture_end) / core_period);
+      note($sformatf("%s: one-bin search in %0d core cycles", what, cycles));
+      if (cycles > ONE_BIN_SEARCH)
+        fail($sformatf("%s: one-bin search took %0d core cycles, budget %0d", what, cycles, $rtoi(ONE_BIN_SEARCH)));
       serve(1.5 * MS);
+      ahb_write(ADDR_IRQ_ENABLE, 32'h0);
       check_quiet(what);
     end
   endtask
@@ -1229,6 +1252,7 @@ module yamba_acq_tb;
   localparam integer F_COMPLETION_CUT = 11;
   localparam integer F_FEED = 12;
   localparam integer F_MEASURE = 13;
+  localparam integer F_SEARCH_RESET = 14;
 
   integer f_op;
   integer f_a;
@@ -1247,7 +1271,7 @@ module yamba_acq_tb;
       @(f_go);
       case (f_op)
         F_POWER_ON: power_on_body(f_a, f_b != 0);
-        F_FULL_REQUEST: full_request_body(f_text, f_a != 0);
+        F_FULL_REQUEST: full_request_body(f_text);
         F_AFTER_RESET: after_reset_body(f_a, f_b, f_text);
         F_SWEEP_REQUEST: sweep_request_fifo_body(f_a, f_b, f_real);
         F_SWEEP_RESULT: sweep_result_fifo_body(f_a, f_b);
@@ -1259,6 +1283,7 @@ module yamba_acq_tb;
         F_COMPLETION_CUT: capture_completion_cut_body(f_a, f_b != 0);
         F_FEED: feed_body(f_a, f_b, f_real);
         F_MEASURE: measure_body(f_a, f_out, f_start, f_finish);
+        F_SEARCH_RESET: search_reset_body(f_a, f_b, f_real);
         default: fail("bench: unknown flow");
       endcase
       f_op = 0;
@@ -1280,13 +1305,6 @@ module yamba_acq_tb;
 
   task automatic full_request(input string what);
     f_text = what;
-    f_a = 1;
-    f_call(F_FULL_REQUEST);
-  endtask
-
-  task automatic capture_only(input string what);
-    f_text = what;
-    f_a = 0;
     f_call(F_FULL_REQUEST);
   endtask
 
@@ -1347,6 +1365,13 @@ module yamba_acq_tb;
     f_a = request;
     f_call(F_MEASURE);
     cycles = f_out;
+  endtask
+
+  task automatic search_reset(input integer kind, input integer request, input real cycles);
+    f_a = kind;
+    f_b = request;
+    f_real = cycles;
+    f_call(F_SEARCH_RESET);
   endtask
 
   // tests
@@ -1552,6 +1577,22 @@ module yamba_acq_tb;
     exp_head = exp_tail;
     expect_none(1500.0);
     check_quiet($sformatf("%s %0d (reset kind %0d)", what, step, kind));
+  endtask
+
+  // A reset in a search ends it without a record and leaves no valid L1 record. The engine must
+  // then be idle, which the following full request checks with its own timing.
+  task automatic search_reset_body(input integer kind, input integer request, input real cycles);
+    reg [31:0] status;
+    push_scenario(request);
+    #(last_push_time + cycles * core_period + 0.001 * pick(12218) - $realtime);
+    read_status(status);
+    if (!status[BUSY_BIT] || !status[REQ_EMPTY] || status[RES_VALID] || !status[RECORD_VALID])
+      fail($sformatf("STATUS %08h %0.0f core cycles into a one-bin search, expected the search running", status, cycles));
+    apply_reset(kind);
+    after_reset_body(kind, $rtoi(cycles), "reset in a search");
+    ahb_expect(ADDR_IRQ_STATUS, (kind == 0) ? 32'h2 : 32'h0, "IRQ_STATUS after a reset in a search");
+    if (kind == 0)
+      ahb_write(ADDR_IRQ_STATUS, 32'h2);
   endtask
 
   // request queue crossing
@@ -1770,7 +1811,10 @@ module yamba_acq_tb;
     wait_ready(3000.0);
     serve(50000.0);
     check_quiet("after the sample reset in mid-traffic");
-    full_request("full request after the sample reset");
+
+    // core reset while the L1 correlator prepares its code
+    search_reset(0, one, 3000.0);
+    full_request("full request after a core reset in a search");
 
     // sweeps and random rounds
     sweep_capture_command(1, 16, SMP_PERIOD / 2.0);
@@ -1912,6 +1956,9 @@ module yamba_acq_tb;
     if (elapsed < 1.25 * MS || elapsed > 1.25 * MS + (CODE_BUDGET + BIN_BUDGET + 8000.0) * core_period)
       fail($sformatf("L5_TIMEOUT came %0.1f us after the push", elapsed / 1000.0));
 
+    // fabric reset while the L1 correlator runs its first bin
+    search_reset(2, one, 12000.0);
+
     // capture without a strobe
     push_made_ok(push_word(6'd0, 1, 1'b0, 1'b1), CAPTURE_TIMEOUT);
     push_time = last_push_time;
@@ -1931,8 +1978,8 @@ module yamba_acq_tb;
     push_made_ok(request_word(one, 0), NO_RECORD);
     serve(50000.0);
 
-    // capture after the timeouts
-    capture_only("capture after the timeouts");
+    // capture and search after the timeouts and the fabric reset
+    full_request("full request after the timeouts");
   endtask
 
   task automatic test_ahb;
