@@ -37,7 +37,7 @@ $(B)/keys/floorplan: $(B)/1_synth.v FORCE
 $(B)/keys/pdn: $(B)/2_floorplan.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/pdn.tcl
 $(B)/keys/place: $(B)/3_pdn.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(wildcard $(BLOCK_DIR)/fences.tcl)
 $(B)/keys/repair: $(B)/4_place.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/repair.tcl
 $(B)/keys/legal: $(B)/5_repair.odb FORCE
@@ -130,10 +130,15 @@ check_floorplan: $(B)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan.log 2>&1 || (grep FAIL $(B)/logs/check_floorplan.log; exit 1)
 	@tail -1 $(B)/logs/check_floorplan.log
 
-# the floorplan check must reject a keep-out target that the floorplan misses
+# the floorplan check must reject a keep-out target that the floorplan misses, a broken chain and an
+# inverter in a chain
 check_floorplan_test: $(B)/4_place.odb
 	! CHECK_SETTINGS=tests/cases/floorplan_bad_halo.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_test.log 2>&1
 	grep -q "^FAIL .* has no 10.0 um halo" $(B)/logs/check_floorplan_test.log
+	! CHECK_PATCH=tests/cases/floorplan_broken_chain.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_broken.log 2>&1
+	grep -q "^FAIL chain 3 from scan_in\[3\] ends at no scan output" $(B)/logs/check_floorplan_broken.log
+	! CHECK_PATCH=tests/cases/floorplan_inverted_chain.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_inverted.log 2>&1
+	grep -q "^FAIL chain 6 passes the inverter scan_bad_inverter" $(B)/logs/check_floorplan_inverted.log
 
 clean_flow:
 	rm -rf $(B)

@@ -129,25 +129,38 @@ The static drop inside the block is at most 3% of the supply on each rail, count
 Hand-off views
 --------------
 
-The Makefile builds these views for ``yamba_acq`` and for ``yamba_acq_eco`` from their routed databases.
+``make handoff`` writes the views of the routed block into the folder ``handoff`` of its build folder, from the final database ``6_final.odb``, and ``make gds`` writes the layout. The views of the ECO are written in the same way from its own database, which ``HANDOFF_ODB`` names, into the folder that ``HANDOFF_DIR`` names. A view is written again only when the content of its inputs changes, and a step that cannot run stops the build without leaving a file behind. The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 12 28 60
 
    * - View
+     - File
      - Content
    * - GDS
-     - Layout of the routed block.
+     - ``6_final.gds``
+     - Layout of the routed block, with the layouts of the cells and SRAM macros.
    * - LEF
-     - Abstract with the outline, signal pins on met2 and met3, supply pins on met5, and obstructions on met1 to met4 over the whole block.
-   * - Liberty
-     - Timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, from the extracted block.
+     - ``yamba_acq.lef``
+     - Abstract with the outline, the signal pins on met2 and met3, the met5 straps as the supply pins ``VDD`` and ``VSS``, and obstructions on met1 to met4 over the whole outline.
    * - netlist
-     - Gate-level Verilog of the final block, with the SRAM macros as instances.
+     - ``yamba_acq.v``
+     - Gate-level Verilog of the final block without supply pins and fill cells, with the SRAM macros as instances.
    * - SPEF
-     - Extracted parasitics of the routed block.
+     - ``yamba_acq_<corner>.spef``
+     - Parasitics of the routed wires, extracted by OpenRCX.
+   * - Liberty
+     - ``yamba_acq_<corner>.lib``
+     - Timing model of the block, library ``yamba_acq_<corner>``.
    * - SDC
-     - Constraints of the function and shift modes, as used for sign-off.
+     - ``yamba_acq.sdc``
+     - Function-mode constraints after the clock tree, with propagated clocks.
 
-The SRAM macros have a typical timing model only, so every arc of the Liberty model that passes through a macro is an estimate.
+The platform has one set of extraction rules, at nominal, and the three SPEF files therefore hold the same parasitics. A corner can be given its own rules file with ``HANDOFF_RULES_<corner>``.
+
+Each Liberty model is written in a session that holds only its corner, with the cell library of that corner and its own SPEF, because with several corners loaded the fast model takes the slow clock-to-output times. The model holds the setup and hold arcs of each input against its clock, the clock-to-output arcs and the minimum and maximum insertion delay of each clock. It is written from ``yamba_acq.sdc`` without the driving cells of the ports, since the chip's own drivers are timed at the top. The on-chip-variation derates of the block (5% on cells and wires, 10% on the SRAM macros) are part of the arcs, and the chip must not derate them again. ``scan_en`` and ``test_mode`` are held low and have no arcs, and neither has an input that the block does not read. A reset port has setup arcs only, because its removal check is cut.
+
+The SRAM macros have a typical view only (``TT_1p8V_25C``), and the sessions at ``ss_100C_1v60`` and ``ff_n40C_1v95`` read that view as well. Those two models are therefore estimates wherever a path passes through or ends at a macro.
+
+The port delays of ``yamba_acq.sdc`` are counted from the clock pin of one register of each domain (``-reference_pin``), the register nearest the mean clock arrival at the typical corner, as given under Clocks and port budgets. Shift mode is timed at the sign-off of the block and has no view.

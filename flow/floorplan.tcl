@@ -100,4 +100,37 @@ source $::env(BLOCK_DIR)/floorplan.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Tapcell leaves the short row pieces between two keep-outs in a macro gap without a tap, so each gets one
+# at its middle. Removing those rows instead cut the rails in the channels off from the straps (PSM-0069).
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    set tap [$inst getBBox]
+    dict lappend taps [$tap yMin] [list [$tap xMin] [$tap xMax]]
+  }
+}
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set site_step [expr {round($site_width * $dbu)}]
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set tapped 0
+  set row_taps [expr {[dict exists $taps [$box yMin]] ? [dict get $taps [$box yMin]] : {}}]
+  foreach tap $row_taps {
+    if {[lindex $tap 0] >= [$box xMin] && [lindex $tap 1] <= [$box xMax]} {
+      set tapped 1
+      break
+    }
+  }
+  if {!$tapped && [$box xMax] - [$box xMin] >= [$tap_master getWidth]} {
+    set x [expr {[$box xMin] + (([$box xMax] - [$box xMin] - [$tap_master getWidth]) / 2 / $site_step) * $site_step}]
+    set inst [odb::dbInst_create $block $tap_master TAP_FRAGMENT_$added]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus LOCKED
+    incr added
+  }
+}
+utl::info FLW 7 "added $added taps in short row pieces"
+
 write_stage 2_floorplan

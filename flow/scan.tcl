@@ -65,9 +65,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lrange $ordered $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # A chain must not end on a synchronizer, so the last synchronizer flop trades places with a plain one.
+  # A chain ends on a flop with a reset, so that scan_out is known after reset, and never on a synchronizer.
+  # The last such flop trades places with the chain's last one.
   for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
-    if {![regexp {_sync|u_rst_} [[lindex $members $index 2] getName]]} {
+    set inst [lindex $members $index 2]
+    if {![regexp {_sync|u_rst_} [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
       break
     }
   }

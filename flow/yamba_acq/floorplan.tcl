@@ -41,8 +41,14 @@ place_pin -pin_name clk_ahb -layer $pin_layer_vertical \
 place_pin -pin_name clk_smp -layer $pin_layer_horizontal \
   -location [list 0 [expr {($row_y(middle) + $height(middle) / 2) / double($dbu)}]] \
   -pin_size {2.0 0.3} -force_to_die_boundary
+# The sample pins keep to the middle row's band, next to the capture unit.
 dict for {side patterns} $pin_sides {
   set names [lsearch -all -inline -not -regexp [port_names $patterns] {^clk_}]
-  set_io_pin_constraint -pin_names $names -region $side:*
+  set region $side:*
+  if {$side eq "left"} {
+    set region [format "left:%.2f-%.2f" [expr {$row_y(middle) / double($dbu)}] \
+      [expr {($row_y(middle) + $height(middle)) / double($dbu)}]]
+  }
+  set_io_pin_constraint -pin_names $names -region $region
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -corner_avoidance 20

@@ -88,7 +88,11 @@ set met5_pitch 55.2
 
 # placement
 set place_density 0.60
+set fence_units {l1 u_corr_l1.u_fft.* l5 u_corr_l5.u_fft.*}
 set thread_count 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set thread_count $::env(FLOW_THREADS)
+}
 
 # clock tree and repair
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
