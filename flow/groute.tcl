@@ -18,6 +18,10 @@ set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # layer adjustments here only, since the placer reads them too
+# A trial may try other adjustments.
+if {$trial && [info exists ::env(TRIAL_ADJUSTMENTS)]} {
+  set groute_adjustments $::env(TRIAL_ADJUSTMENTS)
+}
 dict for {layer adjustment} $groute_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -39,6 +39,44 @@ foreach port {scan_en test_mode} {
   $buffer setPlacementStatus PLACED
 }
 
+# True where the function input of a flop depends on nothing but reset flops and ports, so that a chain
+# ending there gives a known scan_out after reset. A cone too large to follow counts as unknown.
+proc known_after_reset {flop} {
+  set queue [list [[$flop findITerm D] getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[dict size $seen] > 300} {
+      return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return 0
+    }
+    if {[$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"} {
+      if {[$inst findITerm RESET_B] eq "NULL" && [$inst findITerm SET_B] eq "NULL"} {
+        return 0
+      }
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        lappend queue [$term getNet]
+      }
+    }
+  }
+  return 1
+}
+
 # scan flops by clock, placed order within each: bands of rows, alternating in x
 set band [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set ordered {}
@@ -65,11 +103,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lrange $ordered $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # A chain ends on a flop with a reset, so that scan_out is known after reset, and never on a synchronizer.
-  # The last such flop trades places with the chain's last one.
+  # A chain ends on a reset flop whose input holds only reset state, so that scan_out is known after reset,
+  # and never on a synchronizer. The last such flop trades places with the chain's last one.
   for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
     set inst [lindex $members $index 2]
-    if {![regexp {_sync|u_rst_} [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+    if {![regexp {_sync|u_rst_} [$inst getName]] && [$inst findITerm RESET_B] ne "NULL" && [known_after_reset $inst]} {
       break
     }
   }

@@ -7,6 +7,9 @@ if {[info exists ::env(CHECK_STAGE)]} {
   set stage $::env(CHECK_STAGE)
 }
 read_db $build_dir/$stage.odb
+if {[info exists ::env(CHECK_PATCH)] && $::env(CHECK_PATCH) ne ""} {
+  source $::env(CHECK_PATCH)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
@@ -136,54 +139,28 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# scan chains, traced from each scan input to a scan output
-proc has_port {net pattern} {
-  foreach term [$net getBTerms] {
-    if {[string match $pattern [$term getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-# the net of the next scan element, through buffers that repair put in, or "out" at a scan output
-proc next_in_chain {net depth} {
-  if {[has_port $net scan_out*]} {
-    return out
-  }
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    set pin [[$term getMTerm] getName]
-    if {$pin eq "SCD" || ($pin eq "D" && [string match sky130_fd_sc_hd__dlxtn_* [[$inst getMaster] getName]])} {
-      return [[$inst findITerm Q] getNet]
-    }
-  }
-  if {$depth > 0} {
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {[[$term getMTerm] getName] eq "A" && [string match *buf* [[$inst getMaster] getName]]} {
-        set found [next_in_chain [[$inst findITerm X] getNet] [expr {$depth - 1}]]
-        if {$found ne "NULL"} {
-          return $found
-        }
-      }
-    }
-  }
-  return NULL
-}
+# scan chains: each from its scan input to its own scan output, equal lengths within one flop
+source [file join [file dirname [info script]] scan_trace.tcl]
 set chains 0
-foreach bterm [$block getBTerms] {
-  if {[string match scan_in* [$bterm getName]]} {
-    set net [$bterm getNet]
-    for {set steps 0} {$net ne "NULL" && $net ne "out" && $steps < 100000} {incr steps} {
-      set net [next_in_chain $net 6]
-    }
-    if {$net eq "out"} {
-      incr chains
-    }
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set trace [scan_trace $block $chain]
+  lappend failures {*}[dict get $trace problems]
+  lappend lengths [llength [dict get $trace flops]]
+  if {[dict get $trace end] eq "scan_out\[$chain\]"} {
+    incr chains
+  } else {
+    set end [expr {[dict get $trace end] eq "" ? "no scan output" : [dict get $trace end]}]
+    lappend failures "chain $chain from scan_in\[$chain\] ends at $end after [lindex $lengths end] flops"
   }
 }
 if {$chains != $scan_chains} {
-  lappend failures "$chains scan chains reach a scan output, against $scan_chains"
+  lappend failures "$chains scan chains reach their scan output, against $scan_chains"
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 1} {
+  lappend failures "chain lengths from $shortest to $longest flops, more than one flop apart"
 }
 
 foreach failure $failures {
@@ -192,4 +169,5 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts [format "floorplan check passed: utilization %.1f %%, %d macros, %d scan chains" [expr {100 * $placed}] [llength $macros] $chains]
+puts [format "floorplan check passed: utilization %.1f %%, %d macros, %d scan chains of %d to %d flops" \
+  [expr {100 * $placed}] [llength $macros] $chains $shortest $longest]

@@ -7,50 +7,47 @@ set block [ord::get_db_block]
 set out_dir $::env(SCAN_OUT_DIR)
 set failures {}
 
-# Buffers and the delay cells of hold repair both have one input A and one output X.
-proc is_buffer {master} {
-  set signals {}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      lappend signals [$mterm getName]
-    }
-  }
-  return [expr {[lsort $signals] eq {A X}}]
-}
+# the cell library tells buffers from inverters in the chains
+read_liberty $cell_lib(slow)
+source [file join [file dirname [info script]] scan_trace.tcl]
 
-# the next scan element after a net, through buffers: a flop, a lockup latch or a scan output
-proc next_element {net} {
-  set level [list $net]
-  for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
-    set next_level {}
-    foreach net $level {
-      foreach bterm [$net getBTerms] {
-        if {[string match "scan_out*" [$bterm getName]]} {
-          return [list out [$bterm getName]]
+# The flops without reset and the macros that feed the function input of a flop, through combinational
+# cells. They hold unknown values after reset, so a chain end that loads from them drives scan_out unknown.
+proc unknown_sources {flop} {
+  set pending [list [[$flop findITerm D] getNet]]
+  set sources {}
+  set visited 0
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [info exists seen($net)]} {
+      continue
+    }
+    set seen($net) 1
+    if {[incr visited] > 50000} {
+      return [list "more than 50000 nets"]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] isBlock]} {
+        lappend sources [scan_plain_name $driver]
+      } elseif {[$driver findITerm CLK] ne "NULL" || [$driver findITerm GATE] ne "NULL" || [$driver findITerm GATE_N] ne "NULL"} {
+        if {[$driver findITerm RESET_B] eq "NULL" && [$driver findITerm SET_B] eq "NULL"} {
+          lappend sources [scan_plain_name $driver]
+        }
+      } else {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend pending [$input getNet]
+          }
         }
       }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SCD"} {
-          return [list flop $inst]
-        }
-        if {$pin eq "D" && [string match "sky130_fd_sc_hd__dlxtn_*" $master]} {
-          return [list latch $inst]
-        }
-        if {$pin eq "A" && [is_buffer [$inst getMaster]] && [[$inst findITerm X] getNet] ne "NULL"} {
-          lappend next_level [[$inst findITerm X] getNet]
-        }
-      }
     }
-    set level $next_level
   }
-  return [list none ""]
-}
-
-proc plain_name {inst} {
-  return [string map {\\ {}} [$inst getName]]
+  return [lsort -unique $sources]
 }
 
 # trace every chain from its scan input
@@ -58,40 +55,19 @@ set lengths {}
 set traced 0
 set chain_file [open $out_dir/chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    lappend failures "scan_in\[$chain\] is missing or unconnected"
-    lappend lengths 0
-    continue
-  }
-  set net [$bterm getNet]
-  set flops {}
-  set latches 0
-  set end ""
-  while {1} {
-    lassign [next_element $net] kind object
-    if {$kind eq "flop"} {
-      lappend flops $object
-      set net [[$object findITerm Q] getNet]
-    } elseif {$kind eq "latch"} {
-      incr latches
-      set net [[$object findITerm Q] getNet]
-    } else {
-      set end $object
-      break
-    }
-    if {$net eq "NULL" || [llength $flops] > 100000} {
-      break
-    }
-  }
+  set trace [scan_trace $block $chain]
+  lappend failures {*}[dict get $trace problems]
+  set flops [dict get $trace flops]
+  set latches [dict get $trace latches]
+  set end [dict get $trace end]
   set length [llength $flops]
   lappend lengths $length
   incr traced $length
-  set last [expr {$length ? [plain_name [lindex $flops end]] : "none"}]
+  set last [expr {$length ? [scan_plain_name [lindex $flops end]] : "none"}]
   puts "chain $chain: $length flops, $latches lockup latches, scan_in\[$chain\] to [expr {$end eq {} ? {nothing} : $end}], last flop $last"
   puts $chain_file "chain $chain $length"
   foreach flop $flops {
-    puts $chain_file "  [plain_name $flop]"
+    puts $chain_file "  [scan_plain_name $flop]"
   }
 
   if {$end ne "scan_out\[$chain\]"} {
@@ -101,6 +77,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # The first stage of a synchronizer can be metastable in function mode, so it must not drive a port.
   if {[regexp {u_sync.*stage\[0\]} $last] || [regexp {(^|\.)u_rst_[a-z]+\.stage\[0\]} $last]} {
     lappend failures "chain $chain ends on the synchronizer first stage $last"
+  }
+
+  # Without a reset or set on the last flop, scan_out stays unknown after reset.
+  if {$length && [[lindex $flops end] findITerm RESET_B] eq "NULL" && [[lindex $flops end] findITerm SET_B] eq "NULL"} {
+    lappend failures "chain $chain ends on $last, a flop without reset"
+  } elseif {$length} {
+    set sources [unknown_sources [lindex $flops end]]
+    if {[llength $sources]} {
+      lappend failures "chain $chain ends on $last, which loads from [llength $sources] cells unknown after reset\
+        ([join [lrange $sources 0 2] {, }][expr {[llength $sources] > 3 ? ", ..." : ""}])"
+    }
   }
 }
 close $chain_file

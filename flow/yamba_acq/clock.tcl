@@ -22,6 +22,33 @@ foreach gate {u_corr_l1.u_clock_gate.u_cell u_corr_l5.u_clock_gate.u_cell} \
   $inst setPlacementStatus PLACED
 }
 
+# Synthesis leaf gates stand where the placer left them, often at the far end of their branch: one
+# sdlclkp_2 drove 900 um of wire to the root buffer of its subtree, with 1.6 ns of slew there (route3). Each
+# leaf gate therefore moves to the register nearest the middle of those that it clocks, which lies in a row,
+# and takes the strongest drive, so that the long wire lies ahead of it on the parent tree.
+set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]] || [string match *u_clock_gate* [$inst getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      lappend sinks [[$term getInst] getLocation]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set middle_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+  set middle_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+  set nearest [lindex [lsort -integer -index 2 [lmap sink $sinks {
+    list {*}$sink [expr {abs([lindex $sink 0] - $middle_x) + abs([lindex $sink 1] - $middle_y)}]
+  }]] 0]
+  $inst swapMaster $strong_gate
+  $inst setLocation [lindex $nearest 0] [lindex $nearest 1]
+}
+
 # Each clock enters through a buffer at its pin. The tree builder would otherwise leave the port to drive the
 # wire to its root buffer, which sits at the middle of the sinks, up to a millimetre away.
 set core [$block getCoreArea]
@@ -45,7 +72,7 @@ foreach port {clk_core clk_smp clk_ahb} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 
 # the tree builder moves the driver of a clock net to the middle of its sinks unless it is fixed
 foreach port {clk_core clk_smp clk_ahb} {

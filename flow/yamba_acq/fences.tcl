@@ -1,9 +1,10 @@
-# The transform engine of each correlator is held below or above the middle macro row during global
-# placement, in the two channels that face its spectrum banks. Left free, the placer spread the correlators'
+# The transform engine of each correlator is held in the channel that faces the read side of its spectrum
+# banks during global placement, the L1 engine also in the south edge strip. Left free, the placer spread the correlators'
 # logic over all four channels, so that most nets crossing a macro row joined cells of one unit (route3
 # database: 1,181 nets crossed the north row and only 96 of them had a pin on one of its macros). Whole
 # correlators fill their channels beyond the target density and the placer diverged (GPL-0305), so the rest
-# of each correlator stays free. The fences are removed after global placement, since repair and tree
+# of each correlator stays free. With the north edge strip in the L5 fence, the engine split between the
+# strip and its channel and 860 nets still crossed the north row, so the L5 channel is made taller instead. The fences are removed after global placement, since repair and tree
 # buffers would join no fence.
 
 proc unit_of_name {name} {
@@ -134,8 +135,7 @@ proc create_unit_fences {} {
   set core [$block getCoreArea]
   label_units
   lassign [macro_row_spans] south middle north
-  set boxes [dict create l1 [list [list [$core xMin] [$core yMin] [$core xMax] [lindex $south 0]]] \
-    l5 [list [list [$core xMin] [lindex $north 1] [$core xMax] [$core yMax]]]]
+  set boxes [dict create l1 [list [list [$core xMin] [$core yMin] [$core xMax] [lindex $south 0]]] l5 {}]
 
   # the channels next to the middle row reach each middle macro's keep-out
   set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
@@ -171,6 +171,18 @@ proc create_unit_fences {} {
       }
     }
     set group [odb::dbGroup_create $region fence_$unit]
+
+    # A macro row between the pieces of a fence joins it, since the placer counts only a fence's own members
+    # as blocking it. Without them 21,527 cells were placed over the macros.
+    set bottom [tcl::mathfunc::min {*}[lmap rectangle $box {lindex $rectangle 1}]]
+    set top [tcl::mathfunc::max {*}[lmap rectangle $box {lindex $rectangle 3}]]
+    foreach inst [$block getInsts] {
+      set macro [$inst getBBox]
+      if {[[$inst getMaster] isBlock] && [$macro yMin] >= $bottom && [$macro yMax] <= $top} {
+        $group addInst $inst
+      }
+    }
+
     set count 0
     set area 0.0
     foreach inst [array names ::cell_unit] {
@@ -205,3 +217,4 @@ proc remove_unit_fences {} {
     }
   }
 }
+

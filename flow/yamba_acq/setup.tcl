@@ -63,7 +63,7 @@ set macro_columns 3
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set flush_limit 14.0
-set channel_weights {south 1.5 l1 3 l5 3 north 2}
+set channel_weights {south 1.5 l1 3 l5 3.9 north 1.4}
 set tap_distance 14
 
 # pins by edge
