@@ -37,7 +37,7 @@ $(B)/keys/floorplan: $(B)/1_synth.v FORCE
 $(B)/keys/pdn: $(B)/2_floorplan.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/pdn.tcl
 $(B)/keys/place: $(B)/3_pdn.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(wildcard $(BLOCK_DIR)/fences.tcl)
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl
 $(B)/keys/repair: $(B)/4_place.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/repair.tcl
 $(B)/keys/legal: $(B)/5_repair.odb FORCE

@@ -633,7 +633,7 @@ The 2 kB macro has its read data (``dout1``), ``clk1`` and ``addr1[1:0]`` on one
 
 In the middle row the capture unit lies between the west edge and the snapshot, whose port 0 controls face west. The scheduler and combiner lie between the two surfaces. The register file runs along the north edge, above the north row. The free height of the core beside the three rows is divided in the ratio 1.5, 3, 3 and 2 between the south strip, the L1 channel, the L5 channel and the north strip. The middle row is aligned at its top, so the L1 channel also gets the 30 um by which the snapshot is taller than the surfaces. Macro positions and orientations are refined from the pin map and the congestion map of the first placement, which also shows whether the channels carry the logic.
 
-Pins are placed on three edges, next to the logic that serves them: the sample bus on the west edge beside the capture unit, the AHB-Lite port and ``irq`` on the north edge along the register file, and the core clock, core reset and test ports on the south edge. The east edge has no pins. The list of pins by edge and layer is in the integration notes.
+Pins are placed on three edges, next to the logic that serves them: the sample bus on the west edge within the middle row's height, beside the capture unit, the AHB-Lite port and ``irq`` on the north edge along the register file, and the core clock, core reset and test ports on the south edge. The east edge has no pins. The list of pins by edge and layer is in the integration notes.
 
 Signals and clocks use met1 to met4, and no signal uses met5. The power grid has three levels.
 

@@ -5,15 +5,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
-set fences [file exists $::env(BLOCK_DIR)/fences.tcl]
-if {$fences} {
-  source $::env(BLOCK_DIR)/fences.tcl
-  create_unit_fences
-}
 global_placement -density $place_density
-if {$fences} {
-  remove_unit_fences
-}
 
 # scan chains by placement
 source $::env(FLOW_DIR)/scan.tcl

@@ -2,9 +2,13 @@ include = "signoff/yamba_acq.limits.toml"
 design = "designs/yamba_acq.json"
 patience = 4
 
+# a stage's database can stand in for the final one while working (-D stage=7_cts)
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/yamba_acq/1_synth.v"
-odb = "build/yamba_acq/6_final.odb"
+odb = "build/yamba_acq/$stage.odb"
 gds = "build/yamba_acq/6_final.gds"
 
 [[mode]]

@@ -63,7 +63,7 @@ set macro_columns 3
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set flush_limit 14.0
-set channel_weights {south 1.5 l1 3 l5 3.9 north 1.4}
+set channel_weights {south 1.5 l1 3 l5 3 north 2}
 set tap_distance 14
 
 # pins by edge
@@ -88,7 +88,9 @@ set met5_pitch 55.2
 
 # placement
 set place_density 0.60
-set fence_units {l1 u_corr_l1.u_fft.* l5 u_corr_l5.u_fft.*}
+if {[info exists ::env(PLACE_DENSITY)]} {
+  set place_density $::env(PLACE_DENSITY)
+}
 set thread_count 8
 if {[info exists ::env(FLOW_THREADS)]} {
   set thread_count $::env(FLOW_THREADS)
@@ -102,7 +104,7 @@ set hold_margin 0.05
 
 # global route
 set groute_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
-set groute_iterations 30
+set groute_iterations 15
 set trial_iterations 10
 
 # antennas
