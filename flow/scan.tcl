@@ -79,7 +79,8 @@ proc known_after_reset {flop} {
 
 # scan flops by clock, placed order within each: bands of rows, alternating in x
 set band [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set ordered {}
+set port_clock [lindex $scan_clock_order end]
+set others {}
 foreach clock $scan_clock_order {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
@@ -91,23 +92,55 @@ foreach clock $scan_clock_order {
     set row [expr {$y / $band}]
     lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst $clock]
   }
-  lappend ordered {*}[lsort -integer -index 1 [lsort -integer -index 0 $flops]]
+  set flops [lsort -integer -index 1 [lsort -integer -index 0 $flops]]
+  if {$clock eq $port_clock} {
+    set port_flops $flops
+  } else {
+    lappend others {*}$flops
+  }
+}
+
+proc synchronizer {member} {
+  return [regexp {_sync|u_rst_} [[lindex $member 2] getName]]
 }
 
 # chains of equal length within one flop
-set count [llength $ordered]
+# The scan outputs are timed against the last clock of the order, so every chain ends in that domain. The
+# flops of the other clocks open the first chains, at most half of each, and the rest of every chain comes
+# from the last clock.
+set count [expr {[llength $others] + [llength $port_flops]}]
+set share [expr {($count / $scan_chains) / 2}]
 set chains {}
-set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains)}]
-  set members [lrange $ordered $start [expr {$start + $length - 1}]]
-  incr start $length
+  set members [lrange $others 0 [expr {min($share, $length) - 1}]]
+  set others [lrange $others [llength $members] end]
+  set fill [expr {$length - [llength $members]}]
+  lappend members {*}[lrange $port_flops 0 [expr {$fill - 1}]]
+  set port_flops [lrange $port_flops $fill end]
+
+  # A synchronizer flop may feed nothing but its next stage, so it never stands before a lockup latch. The
+  # last plain flop of its domain takes its place.
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    if {[lindex $members $index 3] ne [lindex $members $index+1 3] && [synchronizer [lindex $members $index]]} {
+      for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+        if {[lindex $members $other 3] eq [lindex $members $index 3] && ![synchronizer [lindex $members $other]]} {
+          set swap [lindex $members $other]
+          lset members $other [lindex $members $index]
+          lset members $index $swap
+          break
+        }
+      }
+    }
+  }
 
   # A chain ends on a reset flop whose input holds only reset state, so that scan_out is known after reset,
   # and never on a synchronizer. The last such flop trades places with the chain's last one.
   for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
-    set inst [lindex $members $index 2]
-    if {![regexp {_sync|u_rst_} [$inst getName]] && [$inst findITerm RESET_B] ne "NULL" && [known_after_reset $inst]} {
+    set member [lindex $members $index]
+    set inst [lindex $member 2]
+    if {[lindex $member 3] eq $port_clock && ![synchronizer $member] && [$inst findITerm RESET_B] ne "NULL" &&
+        [known_after_reset $inst]} {
       break
     }
   }
@@ -116,6 +149,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lset members $index [lindex $members $last]
   lset members $last $swap
   lappend chains $members
+}
+if {[llength $others] || [llength $port_flops]} {
+  utl::error FLW 9 "[expr {[llength $others] + [llength $port_flops]}] scan flops left out of the chains"
 }
 
 # stitch

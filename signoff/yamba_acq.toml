@@ -5,11 +5,12 @@ patience = 4
 # a stage's database can stand in for the final one while working (-D stage=7_cts)
 [vars]
 stage = "6_final"
+build = "build/yamba_acq"
 
 [files]
-synth = "build/yamba_acq/1_synth.v"
-odb = "build/yamba_acq/$stage.odb"
-gds = "build/yamba_acq/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
