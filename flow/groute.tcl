@@ -33,17 +33,9 @@ if {$trial} {
   exit
 }
 
-# timing on the routed wires
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement -max_displacement {1000 400}
-global_route -end_incremental -congestion_report_file $report_dir/8_groute_repair_congestion.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
-global_route -start_incremental
-detailed_placement -max_displacement {1000 400}
-global_route -end_incremental -congestion_report_file $report_dir/8_groute_repair_congestion.rpt
+# No repair runs on the global-route parasitics. In route3 it took 45 minutes and its legalization failed,
+# and in route4 the legalization after repair_design had not ended after 25 minutes, so the timing found here
+# is reported and left to the clock tree stage's repair and to later closure.
 
 # The SRAM LEFs give their inputs no gate area, so the antenna checker would pass any wire into them. Each
 # input gets the area in the database and in a run-time copy of its LEF, which sign-off reads.
@@ -65,9 +57,7 @@ foreach lef $sram_lef {
   close $channel
 }
 
-# antennas, with margin on the ratio
-repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
-check_placement
+# antennas on the guides, repaired after detailed routing
 check_antennas -report_file $report_dir/8_groute_antennas.txt
 
 estimate_parasitics -global_routing
