@@ -122,7 +122,7 @@ There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Their lengths di
 Power
 -----
 
-The block has one supply and its ground, VPWR and VGND. Its supply pins are horizontal met5 straps, 1.6 um wide at a pitch of 55.2 um, running across the whole block. They are the part of the chip's met5 grid that lies over the block, so the chip grid must use the same pitch and track positions there and connect every strap at both the west and the east edge.
+The block has one supply and its ground, ``VDD`` and ``VSS``, which reach the cells' VPWR and VGND pins and the SRAMs' vccd1 and vssd1. Its supply pins are horizontal met5 straps, 1.6 um wide at a pitch of 55.2 um, running across the core from its west to its east edge (10.12 um inside the outline on each side). They are the part of the chip's met5 grid that lies over the block, so the chip grid must use the same pitch and track positions there and connect every strap at both ends.
 
 The static drop inside the block is at most 3% of the supply on each rail, counted from these pins, and it is the block's whole share. The drop along the straps belongs to the chip. With both ends fed, a strap of 40.8 ohm carries 1/29 of the block current ``I`` and drops ``I`` times 0.18 ohm at its middle, 4.4 mV for the 25 mA of the nine macros at 5 mW each. Fed from one end it drops four times as much. The standard-cell current comes from the power figure in the run records.
 

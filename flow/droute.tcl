@@ -6,8 +6,8 @@ if {[info exists ::env(DROUTE_ITERATIONS)]} {
   set droute_iterations $::env(DROUTE_ITERATIONS)
 }
 
-set arguments [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $droute_iterations \
-  -output_drc $report_dir/9_droute_drc.rpt -verbose 1]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set arguments [list -droute_end_iter $droute_iterations -output_drc $report_dir/9_droute_drc.rpt -verbose 1]
 detailed_route {*}$arguments
 
 # antennas that the detailed wires break, one more route for each round of diodes
