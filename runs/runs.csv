@@ -4,3 +4,5 @@ place2,ca5d613,legal,0.106,0.000,0.047,217339,,368500
 route1,a222642,global route trial,-1.942,-20.219,,105036,,346870
 route2,a222642,clock tree,-4.236,-105.592,0.000,96403,,375210
 route3,a222642,global route,0.036,-3.135,0.000,111078,,369900
+place4,9041db8,global route trial (fences),-30.383,,0.000,131609,,
+route4,e3f46e8,global route (repair stopped),-0.491,,0.000,99713,,370298

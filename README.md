@@ -4,7 +4,9 @@ YAMBA-ACQ is the dual-band L1/L5 GNSS acquisition engine of an industrial receiv
 
 ![placed block with its clock tree, run route3](runs/yamba_acq_placed.png)
 
-**Status: not signed off.** The RTL, the testbench and the reference model pass together, with coverage and mutants. The block is placed, its clock trees are built, and setup and hold are repaired at the slow and fast corners. It is not routed. The global route still overflows where vertical wires cross the macro rows, and the clock tree misses its insertion and skew limits. No GDS exists yet, and no whole `signoff run` has been made. The RTL is not frozen.
+**Status: not signed off.** The RTL is frozen at commit dc53b58, the last commit that changed rtl/. The first full pass (route5, flow of commit 61ebf7a and later) takes the block through scan, clock trees, global and detailed routing to GDS, with a global route that still overflows and a detailed route stopped after five iterations. The RTL, the testbench and the reference model pass together, with coverage and mutants, and the bench passes on the synthesized and the tree netlists (gatesim).
+
+At 46% starting utilization the frozen RTL gives a core of 2,241.12 by 1,602.08 um (3,590,454 um2) and a die of 2,261.36 by 1,623.84 um (3,672,087 um2), from 275,732 um2 of synthesized standard-cell area with scan flops (45.7% over the core less the macros and their 30 um keep-outs).
 
 ## Targets
 
