@@ -94,10 +94,10 @@ $(B)/6_final.gds: $(B)/6_final.odb
 		open(path, "w").write(re.sub(r"<lef-files>(.*?)</lef-files>", lambda m: "<lef-files>%s</lef-files>" % \
 		os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(path)), m.group(1))), text))' $(B)/klayout.lyt
 	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file="" \
-		-rd out_file=$(B)/6_final.gds.tmp -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
+		-rd out_file=$(B)/6_final.tmp.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/6_final_gds.log 2>&1 || (tail -20 $(B)/logs/6_final_gds.log; exit 1)
 	! grep -i "warn\|error" $(B)/logs/6_final_gds.log
-	mv $(B)/6_final.gds.tmp $@
+	mv $(B)/6_final.tmp.gds $@
 
 # layout picture of the placed block
 picture: $(B)/6_legal.odb
