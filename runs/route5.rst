@@ -32,3 +32,44 @@ mode and 5.716 ns in shift mode. The clock tree stage had met setup to -0.490 ns
 
 The layout was streamed to GDS from the final DEF (``make gds``): every LEF cell found its layout and no
 warning was written. Filler cells were placed after routing.
+
+Sign-off
+--------
+
+``signoff run signoff/yamba_acq.toml -D build=<route5 folder> -j 10 --record`` ran every check, in both modes
+at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, in 22 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL yamba_acq (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks,
+     electrical; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... die_area_um2=3.6721e+06 core_area_um2=3.5905e+06 cell_area_um2=3.5881e+05
+     wire_length_um=5.0241e+06 power_mw=85.23 setup_slack_ns=-6.7021 hold_slack_ns=-5.7664
+
+Passed: lock, design, bench, coverage, mutants, gatesim (24 runs on the synthesized and final netlists),
+size, equiv, rtl, structure, crossings, placement, macros, grid, power (85.23 mW on the workload), ir, corners,
+parasitics, sdc, constrained, exceptions and goals. Each failing check has a row in signoff/pending with its
+figures. The failures of routing, antenna, drc and lvs come from the unfinished detailed route. The slack
+and electrical failures add the missing repair after the tree: the scan-enable net reaches its flops with
+up to 494.8 ns of slew on the routed wires.
+
+The own scripts (``make own-checks`` on the final database with the hand-off SPEF files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - four_state
+     - pass (RTL, synthesized and final netlists)
+   * - scan_shift
+     - pass, 8 chains of 563 and 564 flops
+   * - clock_tree
+     - fail: clk_core insertion 9.911 ns and skew 4.376 ns at ss (limits 3.5 and 0.6 ns)
+   * - idle_power
+     - fail: 6.274 mW idle against 36.164 mW full load, 17.3% (limit 15%)
+   * - utilization
+     - pass, 45.7%
+
+The hand-off views (``make handoff``) were written from this database: LEF, netlist, SDC, and SPEF and
+Liberty at each corner. The three SPEF files are equal, since the platform has one set of extraction rules.
