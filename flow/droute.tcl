@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 read_db $build_dir/8_groute.odb
 
-# a trial may stop the router early to see where its violations lie
+# A trial, or a first pass with a congested global route, may stop the router early.
 if {[info exists ::env(DROUTE_ITERATIONS)]} {
   set droute_iterations $::env(DROUTE_ITERATIONS)
 }
@@ -11,7 +11,11 @@ set arguments [list -droute_end_iter $droute_iterations -output_drc $report_dir/
 detailed_route {*}$arguments
 
 # antennas that the detailed wires break, one more route for each round of diodes
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+set antenna_rounds 3
+if {[info exists ::env(ANTENNA_ROUNDS)]} {
+  set antenna_rounds $::env(ANTENNA_ROUNDS)
+}
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas $diode_cell -ratio_margin $antenna_margin
   detailed_route {*}$arguments
 }
