@@ -6,4 +6,4 @@ route2,a222642,clock tree,-4.236,-105.592,0.000,96403,,375210
 route3,a222642,global route,0.036,-3.135,0.000,111078,,369900
 place4,9041db8,global route trial (fences),-30.383,,0.000,131609,,
 route4,e3f46e8,global route (repair stopped),-0.491,,0.000,99713,,370298
-route5,61ebf7a,GDS and whole sign-off (detailed route stopped),-6.702,-444.212,-5.766,100286,84643,358810
+route5,04f3468,GDS and whole sign-off (detailed route stopped),-6.702,-444.212,-5.766,100286,84643,358810

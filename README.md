@@ -4,7 +4,7 @@ YAMBA-ACQ is the dual-band L1/L5 GNSS acquisition engine of an industrial receiv
 
 ![routed block with fill, run route5](runs/yamba_acq_routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit dc53b58, the last commit that changed rtl/. After freeze an RTL change needs a reason from a report, a review or a failing test. The first full pass (route5, flow of commit 61ebf7a) took the block through scan, clock trees, global and detailed routing to GDS and one whole `signoff run` in both modes at ss, tt and ff. 22 checks pass, among them bench, coverage, mutants, gatesim, equivalence, crossings, placement, grid, power and IR. Routing, antenna, DRC, LVS, slack, clocks and electrical fail, each with a row in signoff/pending. The global route still overflows by about 100,000 where nets cross the macro rows, and the detailed route was stopped after five iterations with 188,649 router violations, so this layout is not clean.
+**Status: not signed off.** The RTL is frozen at commit dc53b58, the last commit that changed rtl/. After freeze an RTL change needs a reason from a report, a review or a failing test. The first full pass (route5, flow of commit 04f3468) took the block through scan, clock trees, global and detailed routing to GDS and one whole `signoff run` in both modes at ss, tt and ff. 22 checks pass, among them bench, coverage, mutants, gatesim, equivalence, crossings, placement, grid, power and IR. Routing, antenna, DRC, LVS, slack, clocks and electrical fail, each with a row in signoff/pending. The global route still overflows by about 100,000 where nets cross the macro rows, and the detailed route was stopped after five iterations with 188,649 router violations, so this layout is not clean.
 
 At 46% starting utilization the frozen RTL gives a core of 2,241.12 by 1,602.08 um (3,590,454 um2) and a die of 2,261.36 by 1,623.84 um (3,672,087 um2), from 275,732 um2 of synthesized standard-cell area with scan flops (45.7% over the core less the macros and their 30 um keep-outs).
 
