@@ -83,3 +83,14 @@ max = 12500
 [[goal]]
 figure = "bench_search_cycles"
 max = 95000
+
+[[goal]]
+figure = "die_area_um2"
+min = 5760000
+max = 6000000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.35
+max = 1.45
