@@ -106,5 +106,5 @@ scripts-selftest:
 	expect idle_power "^IDLE POWER FAIL: .* over 15 %" $$?; \
 	$(MAKE) --no-print-directory utilization SCRIPTS_DIR=$(SCRIPTS_DIR)/selftest CHECK_SETTINGS=$(SCRIPTS_CASES)/utilization_bad_target.tcl \
 	  > $(SCRIPTS_DIR)/selftest/utilization.log 2>&1; \
-	expect utilization "against 60 %" $$?; \
+	expect utilization "^UTILIZATION FAIL: utilization [0-9.]* % against 60 %" $$?; \
 	exit $$status

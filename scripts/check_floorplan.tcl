@@ -14,53 +14,37 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
-# utilization as the outline was sized: the netlist with scan flops, before any repair, over the core less
-# the macros with their keep-outs, clipped to the core and counted once where they overlap
+# starting utilization at the floorplan database
+# Every netlist instance counts, scan flops and macros included, as initialize_floorplan -utilization counts
+# it. The taps of the floorplan stage are left out, and the macro keep-outs do not enter the figure.
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $build_dir/2_floorplan.odb
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set floorplan_dbu [$floorplan_block getDbUnitsPerMicron]
 set cell_area 0.0
-set netlist [odb::dbDatabase_create]
-odb::read_db $netlist $build_dir/2_floorplan.odb
-foreach inst [[[$netlist getChip] getBlock] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE"} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-}
-set core [$block getCoreArea]
-set halo [expr {round($macro_halo * $dbu)}]
-set boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
-      [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]]
-  }
-}
+set cell_count 0
 set macro_area 0.0
-set xs [lsort -integer -unique [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
-foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
-  set spans {}
-  foreach box $boxes {
-    if {[lindex $box 0] <= $x0 && [lindex $box 2] >= $x1} {
-      lappend spans [list [lindex $box 1] [lindex $box 3]]
-    }
-  }
-  set reach -1
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span bottom top
-    set bottom [expr {max($bottom, $reach)}]
-    if {$top > $bottom} {
-      set macro_area [expr {$macro_area + double($x1 - $x0) * ($top - $bottom) / $dbu / $dbu}]
-      set reach $top
-    }
+set macro_count 0
+foreach inst [$floorplan_block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($floorplan_dbu) / $floorplan_dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    incr macro_count
+  } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
   }
 }
-set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-set placed [expr {$cell_area / ($core_area - $macro_area)}]
-if {abs($placed - $utilization) > 0.01} {
-  lappend failures [format "utilization %.1f %% against %.0f %%" [expr {100 * $placed}] [expr {100 * $utilization}]]
+set floorplan_core [$floorplan_block getCoreArea]
+set core_area [expr {[$floorplan_core dx] * [$floorplan_core dy] / double($floorplan_dbu) / $floorplan_dbu}]
+set measured_utilization [expr {($cell_area + $macro_area) / $core_area}]
+if {abs($measured_utilization - $utilization) > 0.01} {
+  lappend failures [format "utilization %.1f %% against %.0f %%" [expr {100 * $measured_utilization}] [expr {100 * $utilization}]]
 }
 
 # macros: orientation, long side horizontal, keep-out
+set halo [expr {round($macro_halo * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -170,4 +154,4 @@ if {[llength $failures]} {
   exit 1
 }
 puts [format "floorplan check passed: utilization %.1f %%, %d macros, %d scan chains of %d to %d flops" \
-  [expr {100 * $placed}] [llength $macros] $chains $shortest $longest]
+  [expr {100 * $measured_utilization}] [llength $macros] $chains $shortest $longest]
