@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -exit
 COMMON := $(FLOW_DIR)/common.tcl $(BLOCK_DIR)/setup.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place repair legal cts groute droute route gds groute_trial report picture picture_routed ci check_floorplan check_floorplan_test clean_flow FORCE
+.PHONY: all synth floorplan pdn place repair legal cts groute droute route gds groute_trial report picture picture_routed ci check_floorplan check_floorplan_test check_floorplan_tree_test clean_flow FORCE
 all: legal
 
 synth: $(B)/1_synth.v
@@ -139,6 +139,16 @@ check_floorplan_test: $(B)/4_place.odb
 	grep -q "^FAIL chain 3 from scan_in\[3\] ends at no scan output" $(B)/logs/check_floorplan_broken.log
 	! CHECK_PATCH=tests/cases/floorplan_inverted_chain.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_inverted.log 2>&1
 	grep -q "^FAIL chain 6 passes the inverter scan_bad_inverter" $(B)/logs/check_floorplan_inverted.log
+
+# After the clock tree the chains pass the buffers and delay cells of hold repair, and a chain cut at one of
+# them must fail. CI builds no tree, so it never calls this target.
+check_floorplan_tree_test: $(B)/7_cts.odb
+	-CHECK_STAGE=7_cts $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_tree.log 2>&1
+	grep -q -e "^FAIL" -e "^floorplan check passed" $(B)/logs/check_floorplan_tree.log
+	! grep "^FAIL .*chain" $(B)/logs/check_floorplan_tree.log
+	! CHECK_STAGE=7_cts CHECK_PATCH=tests/cases/floorplan_broken_tree_chain.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(B)/logs/check_floorplan_tree_broken.log 2>&1
+	grep -q "^FAIL chain 1 from scan_in\[1\] ends at no scan output" $(B)/logs/check_floorplan_tree_broken.log
 
 clean_flow:
 	rm -rf $(B)

@@ -1,5 +1,6 @@
 # Repair and hold fixing put buffers and delay cells into the chains after stitching. A cell with one signal
-# input and one signal output is passed by its liberty function, which needs a library read beforehand.
+# input and one signal output is passed by its liberty function, which needs a library read beforehand. Such
+# a cell without a liberty cell stops the session, since the chain would otherwise end there unexplained.
 proc scan_stage_kind {master} {
   global scan_stage_kinds
   set name [$master getName]
@@ -20,7 +21,10 @@ proc scan_stage_kind {master} {
   }
   set kind other
   set cell [sta::find_liberty_cell $name]
-  if {[llength $inputs] == 1 && [llength $outputs] == 1 && $cell ne "NULL"} {
+  if {[llength $inputs] == 1 && [llength $outputs] == 1 && $cell eq "NULL"} {
+    error "scan trace: $name has no liberty cell, so the chain can't be traced through it"
+  }
+  if {[llength $inputs] == 1 && [llength $outputs] == 1} {
     set port [$cell find_liberty_port [lindex $outputs 0]]
     set function [expr {$port eq "NULL" ? "" : [string map {" " "" ( "" ) ""} [$port function]]}]
     set input [lindex $inputs 0]
