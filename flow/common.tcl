@@ -72,5 +72,5 @@ proc report_stage {name} {
       lappend summary "$clock [format %.3f [get_property $path slack]]"
     }
   }
-  utl::info FLW 2 "$name worst slack: [join $summary {, }]; tns [format %.3f [sta::total_negative_slack_cmd max]]"
+  utl::info FLW 2 "$name worst slack: [join $summary {, }]; tns [format %.3f [total_negative_slack -max]]"
 }

@@ -15,4 +15,4 @@ report_worst_slack -max -digits 3 >> $file
 report_worst_slack -min -digits 3 >> $file
 report_tns -digits 3 >> $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-utl::info FLW 7 "6_final $mode: setup [format %.3f [sta::worst_slack_cmd max]], hold [format %.3f [sta::worst_slack_cmd min]]"
+utl::info FLW 7 "6_final $mode: setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slack -min]]"
