@@ -2,6 +2,7 @@ module ahb_regs (
     input          clk_ahb,
     input          bus_rst_n,
     input          rst_n,
+    input          test_enable,
     input          ahb_hsel,
     input  [11:0]  ahb_haddr,
     input  [1:0]   ahb_htrans,
@@ -154,6 +155,16 @@ module ahb_regs (
         end
     end
 
+    // configuration clock, open for the cycle of a write
+    wire config_clk;
+
+    clock_gate u_config_gate (
+        .clk         (clk_ahb),
+        .enable      (write_now),
+        .test_enable (test_enable),
+        .gated_clk   (config_clk)
+    );
+
     // register writes
     wire write_irq_enable = write_now & (access_index == INDEX_IRQ_ENABLE);
     wire write_irq_status = write_now & (access_index == INDEX_IRQ_STATUS);
@@ -161,7 +172,7 @@ module ahb_regs (
     wire write_doppler = write_now & (access_index == INDEX_REQ_DOPPLER);
     wire write_threshold = write_now & (access_index == INDEX_REQ_THRESHOLD);
 
-    always @(posedge clk_ahb or negedge rst_n) begin
+    always @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             irq_enable <= 2'd0;
             offset <= 14'd0;
@@ -182,7 +193,7 @@ module ahb_regs (
         end
     end
 
-    always @(posedge clk_ahb or negedge rst_n) begin
+    always @(posedge config_clk or negedge rst_n) begin
         if (!rst_n)
             next_tag <= 4'd0;
         else if (push_now)
@@ -253,6 +264,7 @@ module ahb_regs (
     async_fifo #(.WIDTH(70)) u_req_fifo (
         .write_clk   (clk_ahb),
         .write_rst_n (rst_n),
+        .test_enable (test_enable),
         .write_clear (core_reset),
         .write_push  (push_now),
         .write_data  (request_word),
@@ -271,6 +283,7 @@ module ahb_regs (
     async_fifo #(.WIDTH(160)) u_res_fifo (
         .write_clk   (clk_core),
         .write_rst_n (core_rst_n),
+        .test_enable (test_enable),
         .write_clear (1'b0),
         .write_push  (res_push),
         .write_data  (res_data),

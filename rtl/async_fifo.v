@@ -1,6 +1,7 @@
 module async_fifo #(parameter WIDTH = 8) (
     input              write_clk,
     input              write_rst_n,
+    input              test_enable,
     input              write_clear,
     input              write_push,
     input  [WIDTH-1:0] write_data,
@@ -28,7 +29,17 @@ module async_fifo #(parameter WIDTH = 8) (
     // write side
     assign write_next = write_binary + 3'd1;
 
-    always @(posedge write_clk) begin
+    // storage clock, open only for a push
+    wire entry_clk;
+
+    clock_gate u_entry_gate (
+        .clk         (write_clk),
+        .enable      (write_push),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+    );
+
+    always @(posedge entry_clk) begin
         if (write_push)
             entry[write_binary[1:0]] <= write_data;
     end

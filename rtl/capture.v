@@ -1,6 +1,7 @@
 module capture (
     input         clk,
     input         rst_n,
+    input         test_enable,
     input         core_running,
     input  [3:0]  smp_l1_data,
     input         smp_l1_valid,
@@ -28,17 +29,10 @@ module capture (
 
     localparam [13:0] L5_LAST_COUNT = 14'd10239;
 
-    // sample bus at the pins
-    reg [3:0] l1_data;
-    reg [3:0] l5_data;
+    // sample strobes at the pins
     reg       l1_valid;
     reg       l5_valid;
     reg       epoch;
-
-    always @(posedge clk) begin
-        l1_data <= smp_l1_data;
-        l5_data <= smp_l5_data;
-    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -64,7 +58,7 @@ module capture (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             epoch_count <= 16'd0;
-        else
+        else if (epoch)
             epoch_count <= epoch_now;
     end
 
@@ -88,6 +82,8 @@ module capture (
         .q     (cmd_toggle_sync)
     );
 
+    reg [3:0]  l1_data;
+    reg [3:0]  l5_data;
     reg        cmd_seen;
     reg [1:0]  holdoff;
     reg [2:0]  state;
@@ -117,8 +113,28 @@ module capture (
     wire [3:0] sample = band ? l5_data : l1_data;
     wire last = take & (sample_index == 10'd1023);
 
+    // The record clock runs from a command until the record is done and its
+    // holdoff has passed, and while the core is in reset. The sample data at
+    // the pins is first used in the cycle after a command, so it is taken on
+    // this clock as well.
+    wire record_enable = ~core_running | cmd_new | (state != STATE_IDLE) | (holdoff != 2'd0);
+    wire record_clk;
+
+    clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (record_enable),
+        .test_enable (test_enable),
+        .gated_clk   (record_clk)
+    );
+
+    // sample data at the pins
+    always @(posedge record_clk) begin
+        l1_data <= smp_l1_data;
+        l5_data <= smp_l5_data;
+    end
+
     // capture control
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge record_clk or negedge rst_n) begin
         if (!rst_n) begin
             cmd_seen <= 1'b0;
             holdoff <= 2'd0;
@@ -174,7 +190,7 @@ module capture (
     end
 
     // record fields
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge record_clk or negedge rst_n) begin
         if (!rst_n) begin
             first_epoch <= 16'd0;
             done_epoch_reg <= 16'd0;
@@ -187,7 +203,7 @@ module capture (
     end
 
     // snapshot writes, two samples a byte
-    always @(posedge clk) begin
+    always @(posedge record_clk) begin
         if (take & ~sample_index[0])
             even_sample <= sample;
         if (take & sample_index[0]) begin

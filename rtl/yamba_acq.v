@@ -132,6 +132,7 @@ module yamba_acq #(parameter FFT_WIDTH = 14) (
         .clk_ahb       (clk_ahb),
         .bus_rst_n     (rst_ahb_n),
         .rst_n         (ahb_reset_n),
+        .test_enable   (gate_test_enable),
         .ahb_hsel      (ahb_hsel),
         .ahb_haddr     (ahb_haddr),
         .ahb_htrans    (ahb_htrans),
@@ -174,6 +175,7 @@ module yamba_acq #(parameter FFT_WIDTH = 14) (
     capture u_capture (
         .clk               (clk_smp),
         .rst_n             (smp_reset_n),
+        .test_enable       (gate_test_enable),
         .core_running      (core_running_smp),
         .smp_l1_data       (smp_l1_data),
         .smp_l1_valid      (smp_l1_valid),
