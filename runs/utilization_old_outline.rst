@@ -1,5 +1,5 @@
 Utilization of the old outline, counted with the macros
-======================================================
+=======================================================
 
 The starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and
 the nine SRAM macros, over the core area of the floorplan database. This is the figure that
