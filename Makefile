@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -exit
 COMMON := $(FLOW_DIR)/common.tcl $(BLOCK_DIR)/setup.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place repair legal cts groute droute route gds groute_trial report picture picture_routed ci check_floorplan check_floorplan_test check_floorplan_tree_test clean_flow FORCE
+.PHONY: all synth floorplan pdn place repair legal cts hold groute droute route gds groute_trial report picture picture_routed ci check_floorplan check_floorplan_test check_floorplan_tree_test clean_flow FORCE
 all: legal
 
 synth: $(B)/1_synth.v
@@ -24,6 +24,7 @@ place: $(B)/4_place.odb
 repair: $(B)/5_repair.odb
 legal: $(B)/6_legal.odb
 cts: $(B)/7_cts.odb
+hold: $(B)/7_hold.odb
 groute: $(B)/8_groute.odb
 droute: $(B)/9_droute.odb
 route: $(B)/6_final.odb
@@ -37,14 +38,16 @@ $(B)/keys/floorplan: $(B)/1_synth.v FORCE
 $(B)/keys/pdn: $(B)/2_floorplan.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/pdn.tcl
 $(B)/keys/place: $(B)/3_pdn.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/place.tcl $(BLOCK_DIR)/place.tcl $(FLOW_DIR)/scan.tcl
 $(B)/keys/repair: $(B)/4_place.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/repair.tcl
 $(B)/keys/legal: $(B)/5_repair.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/legal.tcl
 $(B)/keys/cts: $(B)/6_legal.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/cts.tcl $(BLOCK_DIR)/clock.tcl
-$(B)/keys/groute: $(B)/7_cts.odb FORCE
+$(B)/keys/hold: $(B)/7_cts.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/hold.tcl
+$(B)/keys/groute: $(B)/7_hold.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/groute.tcl
 $(B)/keys/droute: $(B)/8_groute.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(FLOW_DIR)/droute.tcl
@@ -74,6 +77,8 @@ $(B)/6_legal.odb: $(B)/keys/legal
 	$(call openroad_stage,legal)
 $(B)/7_cts.odb: $(B)/keys/cts
 	$(call openroad_stage,cts)
+$(B)/7_hold.odb: $(B)/keys/hold
+	$(call openroad_stage,hold)
 $(B)/8_groute.odb: $(B)/keys/groute
 	$(call openroad_stage,groute)
 $(B)/9_droute.odb: $(B)/keys/droute

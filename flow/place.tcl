@@ -5,6 +5,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+source $::env(BLOCK_DIR)/place.tcl
 global_placement -density $place_density
 
 # scan chains by placement

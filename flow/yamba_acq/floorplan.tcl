@@ -1,16 +1,19 @@
-# soft blockages in the narrow gaps between the macros of a row, which the router needs at their mouths
-foreach row {south middle north} {
-  foreach left [lrange $macros($row) 0 end-1] right [lrange $macros($row) 1 end] {
-    set west [[lindex $left 0] getBBox]
-    set east [[lindex $right 0] getBBox]
-    set width [expr {[$east xMin] - [$west xMax]}]
-    if {$width > 2 * $spacing || $width <= 2 * $halo} {
-      continue
+# soft blockages in the openings of the outer rows
+# The openings carry the nets between the channels, and logic that the placer puts there crowds their tracks.
+foreach row {south north} {
+  set edges [list $core_x0]
+  foreach item $macros($row) {
+    set box [[lindex $item 0] getBBox]
+    lappend edges [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]
+    set bottom [$box yMin]
+    set top [$box yMax]
+  }
+  lappend edges $core_x1
+  foreach {left right} $edges {
+    if {$right - $left >= $site_step} {
+      set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+      $blockage setSoft
     }
-    set blockage [odb::dbBlockage_create $block [expr {[$west xMax] + $halo}] \
-      [expr {max([$west yMin], [$east yMin])}] [expr {[$east xMin] - $halo}] \
-      [expr {min([$west yMax], [$east yMax])}]]
-    $blockage setSoft
   }
 }
 
@@ -26,13 +29,11 @@ set die [$block getDieArea]
 set track [expr {round(0.46 * $dbu)}]
 set centre_x [expr {(([$die xMin] + [$die xMax]) / 2 / $track) * $track + $track / 2}]
 
-# The core clock enters in line with the inner gap of the south row nearest the middle, so its trunk
-# reaches the L1 channel without going round a macro.
-set clock_x [lindex [lsort -integer -index 1 [lmap x1 [lrange $column_x1 0 end-1] {
-  set middle [expr {$x1 + $spacing / 2}]
-  list $middle [expr {abs($middle - $centre_x)}]
-}]] 0 0]
-set clock_x [expr {($clock_x / $track) * $track + $track / 2}]
+# The core clock enters below the middle row's gap between the surfaces, which lies over the south row's
+# second gap, so that its trunk runs straight up to the unit gates.
+set west [[lindex $macros(middle) 1 0] getBBox]
+set east [[lindex $macros(middle) 2 0] getBBox]
+set clock_x [expr {(([$west xMax] + [$east xMin]) / 2 / $track) * $track + $track / 2}]
 place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [expr {$clock_x / double($dbu)}] 0] \
   -pin_size {0.28 2.0} -force_to_die_boundary
 place_pin -pin_name clk_ahb -layer $pin_layer_vertical \

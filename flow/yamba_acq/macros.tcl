@@ -24,8 +24,9 @@ proc find_macro {pattern} {
 }
 
 # macro grid, south row first
-# Each correlator turns the read face (dout1) of its banks, code memory and surface toward the channel that
-# holds its butterfly: the L1 row and surface face the lower channel, the L5 row and surface the upper one.
+# Each correlator turns the read faces (dout1) of its banks and code memory toward the channel that holds its
+# butterfly, the L1 row the lower channel and the L5 row the upper one. Each surface turns its write face
+# (din0) toward its own correlator's channel, and its read face toward the other channel.
 set grid {
   south {
     {u_corr_l1.*u_code_mem*.u_macro R0}
@@ -34,8 +35,8 @@ set grid {
   }
   middle {
     {u_snapshot*.u_macro MX}
-    {u_corr_l1.*u_surface*.u_macro MX}
-    {u_corr_l5.*u_surface*.u_macro R0}
+    {u_corr_l1.*u_surface*.u_macro R0}
+    {u_corr_l5.*u_surface*.u_macro MX}
   }
   north {
     {u_corr_l5.*u_code_mem*.u_macro MX}
@@ -72,23 +73,21 @@ set row_y(south) [expr {$core_y0 + $gap(south)}]
 set row_y(middle) [expr {$row_y(south) + $height(south) + $gap(l1)}]
 set row_y(north) [expr {$row_y(middle) + $height(middle) + $gap(l5)}]
 
-# columns of the outer rows
-# The keep-outs reach the core edges at both ends of a row, and any width beyond that and the minimum spacing
-# goes into the two gaps, so that every gap and row end is a routing channel for the vertical wiring between
-# the channels.
-set macro_width 0
-foreach item $macros(south) {
-  set macro_width [expr {$macro_width + [[[lindex $item 0] getMaster] getWidth]}]
-}
-set spacing [expr {max(round($macro_spacing * $dbu), ($core_x1 - $core_x0 - $macro_width - 2 * $halo) / 10 * 5)}]
-set x [expr {$core_x0 + $halo}]
-set column_x0 {}
-set column_x1 {}
-foreach item $macros(south) {
-  set width [[[lindex $item 0] getMaster] getWidth]
-  lappend column_x0 $x
-  lappend column_x1 [expr {$x + $width}]
-  set x [expr {$x + $width + $spacing}]
+# columns
+# Each row's openings (west end and inner gaps, the east end taking the rest) carry the wiring between the
+# channels above and below it, and are sized from the nets that cross each one.
+set site_step [expr {round($site_width * $dbu)}]
+foreach row {south middle north} {
+  set x $core_x0
+  set column_x($row) {}
+  foreach item $macros($row) opening [dict get $macro_openings $row] {
+    set x [expr {(($x + round($opening * $dbu) - $core_x0) / $site_step) * $site_step + $core_x0}]
+    lappend column_x($row) $x
+    set x [expr {$x + [[[lindex $item 0] getMaster] getWidth]}]
+  }
+  if {$x > $core_x1 - $halo} {
+    utl::error FLW 8 "the $row row of macros ends [expr {($x - $core_x1 + $halo) / double($dbu)}] um too far east"
+  }
 }
 
 # Routing over the macro rows closed only with each top edge 0.8 um above a multiple of 6.9 um. The outer
@@ -104,21 +103,11 @@ proc snap_top {y height direction} {
 set snap {south up north down}
 
 # place the grid
-# The middle row keeps the outer columns' gaps: the snapshot ends with the first column, the L1 surface
-# stands in the second, and the L5 surface ends with the third. The scheduler and combiner fill the wide
-# gap between the surfaces, and the capture unit the space west of the snapshot. The row is aligned at its
-# top, so the 30 um by which the snapshot is taller widen the L1 channel, the most crowded one.
+# The middle row is aligned at its top, so the 30 um by which the snapshot is taller widen the L1 channel.
 foreach row {south middle north} {
-  foreach item $macros($row) column {0 1 2} {
+  foreach item $macros($row) x $column_x($row) {
     lassign $item inst orient
     set master [$inst getMaster]
-    if {$row eq "middle" && $column == 0} {
-      set x [expr {[lindex $column_x1 0] - [$master getWidth]}]
-    } elseif {$row eq "middle" && $column == 2} {
-      set x [expr {[lindex $column_x1 2] - [$master getWidth]}]
-    } else {
-      set x [lindex $column_x0 $column]
-    }
     if {$row eq "south" && $gap(south) == 0} {
       set y $core_y0
     } elseif {$row eq "north" && $gap(north) == 0} {
@@ -137,3 +126,19 @@ foreach row {south middle north} {
     }
   }
 }
+
+# routing keep-outs over the macros
+# The SRAM views obstruct met1 and met2 only from 0.62 um inside their outline, while their layouts have met1
+# up to the edge, so a wire in that strip shorts to the macro. Every macro gets both layers blocked over its
+# outline and 1 um around it. Their pins lie on met3 and met4.
+set margin [expr {round(1.0 * $dbu)}]
+foreach row {south middle north} {
+  foreach item $macros($row) {
+    set box [[lindex $item 0] getBBox]
+    foreach layer {met1 met2} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {[$box xMin] - $margin}] \
+        [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    }
+  }
+}
+

@@ -1,0 +1,65 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc macro_box {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      return [$inst getBBox]
+    }
+  }
+  utl::error FLW 4 "no macro matches $pattern"
+}
+
+# a cell fixed on the free sites of the row nearest to a point, beside the taps and cells already fixed there
+proc fix_at {inst x y} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set width [[$inst getMaster] getWidth]
+    set taken {}
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other getPlacementStatus] in {FIRM LOCKED} && [$other_box yMin] == [$box yMin]} {
+        lappend taken [list [$other_box xMin] [$other_box xMax]]
+      }
+    }
+    for {set left [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]} {$left + $width <= [$box xMax]} {incr left $site} {
+      set free 1
+      foreach span $taken {
+        if {$left < [lindex $span 1] + $site && $left + $width + $site > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left [$box yMin]
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+  }
+  utl::error FLW 9 "no free sites near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um for [$inst getName]"
+}
+
+# clock and reset centre
+# The core clock trunk ends in the middle row's gap between the surfaces. The unit gates and the core reset
+# synchronizer stand there, so that the reset tree, like the clock, starts at the middle of its sinks.
+set west [macro_box u_corr_l1.*u_surface*]
+set east [macro_box u_corr_l5.*u_surface*]
+set centre_x [expr {([$west xMax] + [$east xMin]) / 2}]
+set centre_y [expr {([$west yMin] + [$west yMax]) / 2}]
+set step [expr {round(6 * $dbu)}]
+fix_at [$block findInst u_corr_l1.u_clock_gate.u_cell] [expr {$centre_x - 2 * $step}] $centre_y
+fix_at [$block findInst u_corr_l5.u_clock_gate.u_cell] [expr {$centre_x + 2 * $step}] $centre_y
+set offset 0
+foreach inst [$block getInsts] {
+  if {[string match u_rst_core.* [$inst getName]]} {
+    fix_at $inst [expr {$centre_x - 2 * $step + $offset}] [expr {$centre_y + round(8 * $dbu)}]
+    incr offset $step
+  }
+}
