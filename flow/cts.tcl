@@ -22,6 +22,6 @@ check_placement
 estimate_parasitics -placement
 report_stage 7_cts
 report_checks -path_delay min -group_path_count 20 -digits 3 > $report_dir/7_cts_hold.txt
-utl::info FLW 6 "7_cts worst hold slack: [format %.3f [sta::worst_slack_cmd min]]"
+utl::info FLW 6 "7_cts worst hold slack: [format %.3f [worst_slack -min]]"
 
 write_stage 7_cts

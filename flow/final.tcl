@@ -20,4 +20,4 @@ foreach corner {slow fast} {
 }
 report_stage 6_final
 report_checks -path_delay min -group_path_count 20 -digits 3 > $report_dir/6_final_hold.txt
-utl::info FLW 6 "6_final worst hold slack: [format %.3f [sta::worst_slack_cmd min]]"
+utl::info FLW 6 "6_final worst hold slack: [format %.3f [worst_slack -min]]"

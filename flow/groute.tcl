@@ -7,7 +7,7 @@ if {$trial} {
   set name trial_$::env(TRIAL_FROM)
   set iterations $trial_iterations
 } else {
-  read_db $build_dir/7_cts.odb
+  read_db $build_dir/7_hold.odb
   set name 8_groute
   set iterations $groute_iterations
 }
@@ -33,9 +33,14 @@ if {$trial} {
   exit
 }
 
-# No repair runs on the global-route parasitics. In route3 it took 45 minutes and its legalization failed,
-# and in route4 the legalization after repair_design had not ended after 25 minutes, so the timing found here
-# is reported and left to the clock tree stage's repair and to later closure.
+# repair on the global-route parasitics, with the changed nets routed again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
+detailed_placement -max_displacement {500 100}
+check_placement
+global_route -end_incremental -congestion_report_file $report_dir/8_groute_incremental_congestion.rpt
 
 # The SRAM LEFs give their inputs no gate area, so the antenna checker would pass any wire into them. Each
 # input gets the area in the database and in a run-time copy of its LEF, which sign-off reads.
@@ -57,12 +62,14 @@ foreach lef $sram_lef {
   close $channel
 }
 
-# antennas on the guides, repaired after detailed routing
+# antennas on the guides, with diodes placed and routed before the detailed route
+repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+check_placement
 check_antennas -report_file $report_dir/8_groute_antennas.txt
 
 estimate_parasitics -global_routing
 report_stage 8_groute
 report_checks -path_delay min -group_path_count 20 -digits 3 > $report_dir/8_groute_hold.txt
-utl::info FLW 6 "8_groute worst hold slack: [format %.3f [sta::worst_slack_cmd min]]"
+utl::info FLW 6 "8_groute worst hold slack: [format %.3f [worst_slack -min]]"
 
 write_stage 8_groute

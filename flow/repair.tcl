@@ -4,8 +4,74 @@ read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
+# buffer trees for the nets of a thousand or more loads: the resets, the scan enable and the test enable
+# Each load joins a buffer at the middle of its tile, and the tile buffers join one buffer for each group of
+# tiles. repair_design alone rebuilt the whole Steiner tree of such a net after every buffer that it added,
+# and had not finished in 25 minutes.
+proc buffer_tree {net tile group master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set level 0
+  foreach size [list $tile $group] {
+    set step [expr {round($size * $dbu)}]
+    set tiles [dict create]
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [[$term getInst] getLocation] x y
+      dict lappend tiles [list [expr {$x / $step}] [expr {$y / $step}]] $term
+    }
+    if {[dict size $tiles] < 2} {
+      break
+    }
+    set index 0
+    dict for {key terms} $tiles {
+      set name [$net getName]_tree_${level}_$index
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set output [odb::dbNet_create $block $name]
+      set sum_x 0
+      set sum_y 0
+      foreach term $terms {
+        lassign [[$term getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $term disconnect
+        $term connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    incr level
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] <= 1000} {
+    continue
+  }
+  set clock 0
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getSigType] eq "CLOCK"} {
+      set clock 1
+      break
+    }
+  }
+  if {!$clock} {
+    utl::info FLW 10 "buffer tree for [$net getName], [$net getITermCount] pins"
+    buffer_tree $net $reset_tile $reset_group $reset_buffer
+  }
+}
+
+# Function mode holds the test inputs by case analysis, and repair_design leaves constant nets alone, so the
+# scan enable and test mode nets are freed for it to buffer them.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # spread the new buffers before timing repair, since they land where the channels are already full
 global_placement -incremental -density $place_density

@@ -1,7 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# unit clock gates at the middle of the die, each in the channel of its correlator
 proc macro_box {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
@@ -10,17 +9,12 @@ proc macro_box {pattern} {
   }
   utl::error FLW 4 "no macro matches $pattern"
 }
-set south [macro_box u_corr_l1.*u_spec_bank0*]
-set middle [macro_box u_corr_l1.*u_surface*]
-set north [macro_box u_corr_l5.*u_spec_bank0*]
-set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-foreach gate {u_corr_l1.u_clock_gate.u_cell u_corr_l5.u_clock_gate.u_cell} \
-    y [list [expr {([$south yMax] + [$middle yMin]) / 2}] [expr {([$middle yMax] + [$north yMin]) / 2}]] {
-  set inst [$block findInst $gate]
-  $inst setLocation $centre_x $y
-  $inst setPlacementStatus PLACED
-}
+
+# trunk end in the middle row's gap between the surfaces, where the placement fixed the unit gates
+set west [macro_box u_corr_l1.*u_surface*]
+set east [macro_box u_corr_l5.*u_surface*]
+set centre_x [expr {([$west xMax] + [$east xMin]) / 2}]
+set centre_y [expr {([$west yMin] + [$west yMax]) / 2}]
 
 # Synthesis leaf gates stand where the placer left them, often at the far end of their branch: one
 # sdlclkp_2 drove 900 um of wire to the root buffer of its subtree, with 1.6 ns of slew there (route3). Each
@@ -72,16 +66,10 @@ foreach port {clk_core clk_smp clk_ahb} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
-detailed_placement -max_displacement {1000 400}
 
-# the tree builder moves the driver of a clock net to the middle of its sinks unless it is fixed
-foreach port {clk_core clk_smp clk_ahb} {
-  [$block findInst ${port}_root_buffer] setPlacementStatus FIRM
-}
-
-# The tree builder puts macro clock pins on a tree of their own, clocked well ahead of the registers. The SRAM
-# clock pins therefore leave their nets for the build and join the leaf net of the register tree with the
-# nearest register after it.
+# The tree builder gives macro clock pins a shallow tree of their own, which reached the SRAMs 1.3 ns ahead
+# of the registers of their branch, and puts an extra buffer ahead of the register tree. The SRAM clock pins
+# therefore leave their nets for the build and join the leaf net of their branch nearest to them after it.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $sram_masters} {
@@ -93,54 +81,296 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none {*}$cts_options
+# core clock trunk
+# Buffers at equal steps carry the clock straight up from the root buffer at the pin to the trunk end. The
+# trunk end drives the two unit gates and one buffer in their stage for every other sink, so that the near
+# units and the ungated synchronizers reach their leaves through as many stages as the correlators.
+set root [$block findInst clk_core_root_buffer]
+set root_net [[$root findITerm X] getNet]
+lassign [$root getLocation] root_x root_y
+set steps [expr {max(1, int(ceil(double($centre_y - $root_y) / ($trunk_segment * $dbu))))}]
+set trunk_master [[ord::get_db] findMaster $clock_root_buffer]
+set net $root_net
+set trunk_nets [list $net]
+for {set step 1} {$step <= $steps} {incr step} {
+  set buffer [odb::dbInst_create $block $trunk_master clk_core_trunk_$step]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block clk_core_trunk_$step]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {$root_x + ($centre_x - $root_x) * $step / $steps}] \
+    [expr {$root_y + ($centre_y - $root_y) * $step / $steps}]
+  $buffer setPlacementStatus PLACED
+  lappend trunk_nets $net
+}
+set trunk_net $net
+set near [odb::dbInst_create $block $trunk_master clk_core_near]
+set near_net [odb::dbNet_create $block clk_core_near]
+$near_net setSigType CLOCK
+foreach term [$root_net getITerms] {
+  set inst [$term getInst]
+  if {[string match clk_core_trunk_* [$inst getName]] || [[$term getMTerm] getIoType] ne "INPUT"} {
+    continue
+  }
+  $term disconnect
+  if {[string match *u_clock_gate* [$inst getName]]} {
+    $term connect $trunk_net
+  } else {
+    $term connect $near_net
+  }
+}
+[$near findITerm A] connect $trunk_net
+[$near findITerm X] connect $near_net
+$near setLocation $centre_x [expr {$centre_y - round(20 * $dbu)}]
+$near setPlacementStatus PLACED
 
-# leaf nets below a clock net, those that clock registers, through the tree's buffers but not through further
-# clock gates
-proc leaf_nets {net} {
+# Each unit gate, and the near buffer in the same stage, drives two buffers beside it: one for the registers
+# and macro clock pins that it clocks directly, and one for the leaf gates below it. A leaf gate adds its own
+# stage and subtree, so the leaf gates take their clock one tree level higher than the registers. A gate that
+# itself drives gates, such as the result queue's storage gate, stays on the driver's own net, one level
+# higher again.
+proc drives_gates {gate} {
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[string match *dlclkp* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc split_branch {driver x y} {
+  global block dbu clock_root_buffer
+  set master [[ord::get_db] findMaster $clock_root_buffer]
+  set output [$driver findITerm GCLK]
+  if {$output eq "NULL"} {
+    set output [$driver findITerm X]
+  }
+  set net [$output getNet]
+  set name [string map {. _} [$driver getName]]
+  set flops [odb::dbInst_create $block $master ${name}_registers]
+  set gates [odb::dbInst_create $block $master ${name}_gates]
+  set flop_net [odb::dbNet_create $block ${name}_registers]
+  set gate_net [odb::dbNet_create $block ${name}_gates]
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set load [$term getInst]
+    if {[string match *dlclkp* [[$load getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+      if {![drives_gates $load]} {
+        $term disconnect
+        $term connect $gate_net
+      }
+    } else {
+      $term disconnect
+      $term connect $flop_net
+    }
+  }
+  foreach buffer [list $flops $gates] output [list $flop_net $gate_net] offset {-1 1} {
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$x + $offset * round(8 * $dbu)}] [expr {$y - round(12 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+  }
+  return [list $flops $gates]
+}
+set branch_buffers {}
+set branch_drivers [list [$block findInst u_corr_l1.u_clock_gate.u_cell] [$block findInst u_corr_l5.u_clock_gate.u_cell] $near]
+foreach driver $branch_drivers {
+  lassign [$driver getLocation] x y
+  lappend branch_buffers {*}[split_branch $driver $x $y]
+}
+
+# The near registers are few and their tree has one level less than a correlator's, so one more buffer
+# beside the near registers buffer gives them the correlators' stage count.
+set level [odb::dbInst_create $block $trunk_master clk_core_near_level]
+set level_net [odb::dbNet_create $block clk_core_near_level]
+$level_net setSigType CLOCK
+set registers_net [[[$block findInst clk_core_near_registers] findITerm X] getNet]
+foreach term [$registers_net getITerms] {
+  if {[[$term getMTerm] getIoType] eq "INPUT"} {
+    $term disconnect
+    $term connect $level_net
+  }
+}
+[$level findITerm A] connect $registers_net
+[$level findITerm X] connect $level_net
+lassign [[$block findInst clk_core_near_registers] getLocation] x y
+$level setLocation $x [expr {$y - round(12 * $dbu)}]
+$level setPlacementStatus PLACED
+lappend branch_buffers $level
+
+# The tree builder moves the driver of a clock net to the middle of its sinks unless it is fixed.
+detailed_placement -max_displacement {1000 400}
+foreach name [list clk_core_root_buffer clk_smp_root_buffer clk_ahb_root_buffer clk_core_near \
+    u_corr_l1.u_clock_gate.u_cell u_corr_l5.u_clock_gate.u_cell {*}[lmap net [lrange $trunk_nets 1 end] {$net getName}] \
+    {*}[lmap inst $branch_buffers {$inst getName}]] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+create_ndr -name clock_trunk -spacing [list met3 $trunk_spacing met4 $trunk_spacing] \
+  -width [list met3 $trunk_width met4 $trunk_width]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# trees below the branch buffers, one for each net, and the whole sample and fabric clocks
+proc gated_nets {net} {
+  set nets [list $net]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[[$term getMTerm] getName] eq "CLK" && [string match *dlclkp* [[$inst getMaster] getName]]} {
+      lappend nets {*}[gated_nets [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $nets
+}
+set tree_nets {}
+foreach buffer [lrange $branch_buffers 0 end-1] {
+  set output [[$buffer findITerm X] getNet]
+  if {$output ne $registers_net} {
+    lappend tree_nets {*}[gated_nets $output]
+  }
+}
+lappend tree_nets $level_net
+foreach driver $branch_drivers {
+  set output [$driver findITerm GCLK]
+  if {$output eq "NULL"} {
+    set output [$driver findITerm X]
+  }
+  foreach term [[$output getNet] getITerms] {
+    set load [$term getInst]
+    if {[string match *dlclkp* [[$load getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+      lappend tree_nets {*}[gated_nets [[$load findITerm GCLK] getNet]]
+    }
+  }
+}
+foreach port {clk_smp clk_ahb} {
+  lappend tree_nets {*}[gated_nets [[[$block findInst ${port}_root_buffer] findITerm X] getNet]]
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
+  -clk_nets [lmap net $tree_nets {$net getName}] {*}$cts_options
+
+# Each SRAM clock pin gets a leaf buffer of its own beside it, driven by the net that drives the leaf buffer of
+# its branch nearest to it, so that it sees as many stages as the registers of that branch.
+proc leaf_buffers {net} {
   set leaves {}
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue current]
-    set leaf 0
     foreach term [$current getITerms] {
-      if {[[$term getMTerm] getIoType] ne "INPUT"} {
+      set inst [$term getInst]
+      if {[[$term getMTerm] getIoType] ne "INPUT" || ![string match *clkbuf* [[$inst getMaster] getName]]} {
         continue
       }
-      set master [[[$term getInst] getMaster] getName]
-      if {[string match *clkbuf* $master]} {
-        # dummy loads of the tree builder drive nothing
-        set output [[[$term getInst] findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend queue $output
-        }
-      } elseif {![string match *dlclkp* $master]} {
-        set leaf 1
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} {
+        continue
       }
-    }
-    if {$leaf} {
-      lappend leaves $current
+      lappend queue $output
+      foreach load [$output getITerms] {
+        set master [[[$load getInst] getMaster] getName]
+        if {[[$load getMTerm] getIoType] eq "INPUT" && ![string match *clkbuf* $master] && ![string match *dlclkp* $master]} {
+          lappend leaves $inst
+          break
+        }
+      }
     }
   }
   return $leaves
 }
+set leaf_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach item $sram_clocks {
   lassign $item term net
   set x [[$term getBBox] xCenter]
   set y [[$term getBBox] yCenter]
   set best ""
   set best_distance 0
-  foreach leaf [leaf_nets $net] {
-    foreach sink [$leaf getITerms] {
-      lassign [[$sink getInst] getLocation] sink_x sink_y
-      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
+  foreach leaf [leaf_buffers $net] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
     }
   }
-  $term connect $best
-  utl::info FLW 5 "[[$term getInst] getName]/[[$term getMTerm] getName] on [$best getName], [format %.0f [expr {$best_distance / double($dbu)}]] um from its nearest sink"
+  set name [string map {. _} [[$term getInst] getName]]_[[$term getMTerm] getName]
+  set buffer [odb::dbInst_create $block $leaf_master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm X] connect $output
+  $term connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 5 "[[$term getInst] getName]/[[$term getMTerm] getName] on a leaf buffer beside [$best getName], [format %.0f [expr {$best_distance / double($dbu)}]] um away"
 }
+# A clock pin far from the buffer that drives it sees a slow edge at the end of a long wire. Such pins get a
+# buffer of their own beside them, one for each group of nearby pins, which keeps their slew within the
+# sign-off limit at the cost of one stage. The leaf gates stand apart from each other near their registers, so
+# their nets are long whatever the distance of one gate, and a gate gets its buffer from a third of the reach.
+proc far_sinks {net limit} {
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getIoType] eq "OUTPUT"} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return {}
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$term getMTerm] getIoType] ne "INPUT" || [string match *clkbuf* $master]} {
+      continue
+    }
+    set box [$term getBBox]
+    set reach [expr {[string match *dlclkp* $master] ? $limit / 3 : $limit}]
+    if {abs([$box xCenter] - $driver_x) + abs([$box yCenter] - $driver_y) > $reach} {
+      lappend far $term
+    }
+  }
+  return $far
+}
+set far_master [[ord::get_db] findMaster $sram_clock_buffer]
+set limit [expr {round($clock_sink_reach * $dbu)}]
+set step [expr {round($clock_sink_group * $dbu)}]
+set added 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  if {[string match clk_core_trunk* [$net getName]] || [$net getName] eq "clk_core_root"} {
+    continue
+  }
+  set groups [dict create]
+  foreach term [far_sinks $net $limit] {
+    set box [$term getBBox]
+    dict lappend groups [list [expr {[$box xCenter] / $step}] [expr {[$box yCenter] / $step}]] $term
+  }
+  dict for {key terms} $groups {
+    set name clkbuf_far_$added
+    set buffer [odb::dbInst_create $block $far_master $name]
+    set output [odb::dbNet_create $block clknet_far_$added]
+    $output setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach term $terms {
+      set box [$term getBBox]
+      incr sum_x [$box xCenter]
+      incr sum_y [$box yCenter]
+      $term disconnect
+      $term connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+}
+utl::info FLW 11 "added $added buffers beside clock pins more than $clock_sink_reach um from their driver"
 set_propagated_clock [all_clocks]
+

@@ -58,12 +58,21 @@ set utilization 0.46
 set aspect_ratio 1.4
 set core_margin 10.0
 set macro_halo 30.0
-set macro_spacing 60.0
-set macro_columns 3
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set flush_limit 14.0
 set channel_weights {south 1.5 l1 3 l5 3 north 2}
+
+# west end and inner gaps of each macro row in um, the east end taking the rest
+# The first layout's placement had 40, 142, 329 and 24 nets across the south row's openings, 239, 186, 332
+# and 64 across the middle row's, and 287, 323, 485 and 115 across the north row's. The widths hold them
+# within about half the met2 and met4 tracks. The south row's second gap lies under the middle row's gap
+# between the surfaces, so that the core clock trunk runs straight from its pin to the scheduler's gap.
+set macro_openings {
+  south {50 152 240}
+  middle {150 180 440}
+  north {189 213 319}
+}
 set tap_distance 14
 
 # pins by edge
@@ -98,9 +107,18 @@ if {[info exists ::env(FLOW_THREADS)]} {
 
 # clock tree and repair
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_segment 1100.0
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_sink_reach 90.0
+set clock_sink_group 60.0
+set trunk_width 0.6
+set trunk_spacing 0.6
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_options {-sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 80 -balance_levels}
+set cts_options {-sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 80 -dont_use_dummy_load}
 set hold_margin 0.05
+set reset_tile 150.0
+set reset_group 700.0
+set reset_buffer sky130_fd_sc_hd__buf_8
 
 # global route
 set groute_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
