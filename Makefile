@@ -31,8 +31,11 @@ route: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 
 # stage keys
+# Synthesis is keyed by the settings that it reads, not by the whole block setup, so that a change of a later
+# stage's setting does not synthesize again.
 $(B)/keys/synth: FORCE
-	@STAGE_SETTINGS="FFT_WIDTH=$(FFT_WIDTH)" $(KEY) $@ $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script $(BLOCK_DIR)/setup.tcl
+	@STAGE_SETTINGS="FFT_WIDTH=$(FFT_WIDTH) $$(tclsh $(FLOW_DIR)/synth_settings.tcl)" $(KEY) $@ $(RTL_FILES) $(FLOW_DIR)/synth.tcl \
+	  $(FLOW_DIR)/abc_delay.script $(FLOW_DIR)/synth_settings.tcl
 $(B)/keys/floorplan: $(B)/1_synth.v FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/floorplan.tcl $(BLOCK_DIR)/macros.tcl $(BLOCK_DIR)/floorplan.tcl
 $(B)/keys/pdn: $(B)/2_floorplan.odb FORCE

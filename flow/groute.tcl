@@ -27,8 +27,10 @@ dict for {layer adjustment} $groute_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 pin_access
+# A trial may end congested. The stage itself stops there, since detailed routing starts only at zero overflow.
+set congestion [expr {$trial ? "-allow_congestion" : ""}]
 global_route -congestion_iterations $iterations -congestion_report_file $report_dir/${name}_congestion.rpt \
-  -allow_congestion -verbose
+  {*}$congestion -verbose
 if {$trial} {
   exit
 }

@@ -96,7 +96,7 @@ set met5_width 1.6
 set met5_pitch 55.2
 
 # placement
-set place_density 0.60
+set place_density 0.40
 if {[info exists ::env(PLACE_DENSITY)]} {
   set place_density $::env(PLACE_DENSITY)
 }
@@ -121,8 +121,8 @@ set reset_group 700.0
 set reset_buffer sky130_fd_sc_hd__buf_8
 
 # global route
-set groute_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
-set groute_iterations 15
+set groute_adjustments {met1 0.1 met2 0.1 met3 0.05 met4 0.05}
+set groute_iterations 30
 set trial_iterations 10
 
 # antennas
