@@ -27,10 +27,21 @@ dict for {layer adjustment} $groute_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 pin_access
-# A trial may end congested. The stage itself stops there, since detailed routing starts only at zero overflow.
-set congestion [expr {$trial ? "-allow_congestion" : ""}]
 global_route -congestion_iterations $iterations -congestion_report_file $report_dir/${name}_congestion.rpt \
-  {*}$congestion -verbose
+  -allow_congestion -verbose
+
+# The stage stops on an overflowing route, since the detailed route starts only from a clean one. The
+# exception is a handful of gcells of capacity 0 over the macro edges, where a pin is reached through the
+# gcell that the macro's view blocks. The detailed router reaches those pins from the channel.
+set channel [open $report_dir/${name}_congestion.rpt]
+set report [read $channel]
+close $channel
+set overflowing [regexp -all {overflow:\d+} $report]
+set blocked [regexp -all {capacity:0 usage:\d+ overflow:\d+} $report]
+utl::info FLW 12 "$name: $overflowing overflowing gcells, $blocked of them of capacity 0"
+if {!$trial && ($overflowing > $blocked || $blocked > $groute_blocked_limit)} {
+  utl::error FLW 13 "$name overflows in $overflowing gcells, $blocked of them of capacity 0"
+}
 if {$trial} {
   exit
 }
