@@ -33,15 +33,19 @@ global_route -congestion_iterations $iterations -congestion_report_file $report_
 # The stage stops on an overflowing route, since the detailed route starts only from a clean one. The
 # exception is a handful of gcells of capacity 0 over the macro edges, where a pin is reached through the
 # gcell that the macro's view blocks. The detailed router reaches those pins from the channel.
-set channel [open $report_dir/${name}_congestion.rpt]
-set report [read $channel]
-close $channel
-set overflowing [regexp -all {overflow:\d+} $report]
-set blocked [regexp -all {capacity:0 usage:\d+ overflow:\d+} $report]
-utl::info FLW 12 "$name: $overflowing overflowing gcells, $blocked of them of capacity 0"
-if {!$trial && ($overflowing > $blocked || $blocked > $groute_blocked_limit)} {
-  utl::error FLW 13 "$name overflows in $overflowing gcells, $blocked of them of capacity 0"
+proc check_overflow {name stop} {
+  global report_dir groute_blocked_limit
+  set channel [open $report_dir/${name}_congestion.rpt]
+  set report [read $channel]
+  close $channel
+  set overflowing [regexp -all {overflow:\d+} $report]
+  set blocked [regexp -all {capacity:0 usage:\d+ overflow:\d+} $report]
+  utl::info FLW 12 "$name: $overflowing overflowing gcells, $blocked of them of capacity 0"
+  if {$stop && ($overflowing > $blocked || $blocked > $groute_blocked_limit)} {
+    utl::error FLW 13 "$name overflows in $overflowing gcells, $blocked of them of capacity 0"
+  }
 }
+check_overflow $name [expr {!$trial}]
 if {$trial} {
   exit
 }
@@ -53,7 +57,9 @@ repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
 detailed_placement -max_displacement {500 100}
 check_placement
-global_route -end_incremental -congestion_report_file $report_dir/8_groute_incremental_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/8_groute_incremental_congestion.rpt \
+  -allow_congestion
+check_overflow 8_groute_incremental 1
 
 # The SRAM LEFs give their inputs no gate area, so the antenna checker would pass any wire into them. Each
 # input gets the area in the database and in a run-time copy of its LEF, which sign-off reads.
