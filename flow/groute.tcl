@@ -74,9 +74,9 @@ foreach lef $sram_lef {
   close $channel
 }
 
-# antennas on the guides, with diodes placed and routed before the detailed route
-repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
-check_placement
+# antennas on the guides, repaired after detailed routing
+# A repair here placed 10,685 diodes on 5,035 nets, and their incremental route had not ended after 25
+# minutes (route6), looping on the capacity-0 pin gcells like the timing repair.
 check_antennas -report_file $report_dir/8_groute_antennas.txt
 
 estimate_parasitics -global_routing
