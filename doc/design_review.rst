@@ -1,7 +1,7 @@
 YAMBA-ACQ design review
 =======================
 
-The plan of YAMBA-ACQ was reviewed against the requirements before design work began, by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Only faults shown with a failing case were kept. Findings R1 to R14 come from the review of the first plan, C1 to C5 from a second review of the revised plan. Every fix is part of the specification or the interface document, and no requirement was eased. A later change of the architecture is reviewed in the same way.
+The plan of YAMBA-ACQ was reviewed against the requirements before design work began, by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Only faults shown with a failing case were kept. Findings R1 to R14 come from the review of the first plan, C1 to C5 from a second review of the revised plan, and O1 to O5 from the review of the outline and clock plan that the first full layout (route5) made necessary. Every fix is part of the specification or the interface document, and no requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -112,5 +112,30 @@ The plan of YAMBA-ACQ was reviewed against the requirements before design work b
      - serious
      - Each macro gets a 30 um keep-out, counted out of the core like the halo, and the rows end 30 um inside the core. Usage fell to 72 to 81%, but vertical overflow where wires cross the macro rows remains, so the macro arrangement is still open.
      - Global route runs place2 and route1 to route3 (runs/), the floorplan check.
+   * - O1
+     - Utilization counted over the core less the macros and their 30 um keep-outs gave a core of 3.59 mm2 with the macros at 66% of it. The first global route (route5) used 72% of all tracks and overflowed by 100,286 where nets crossed the macro rows, since each row of three 2 kB macros left 192 um of its 2,241 um for gaps and ends.
+     - serious
+     - Starting utilization counts the cells and the macros over the core, as the floorplan tool and sign-off do, which gives a core of 5.79 mm2 at 46%. The openings of each row are sized from the nets that cross them. The limits hold the die area and aspect.
+     - The utilization script, which fails on route5's outline at 74.1% (runs/utilization_old_outline.rst). The crossing-net counts and the global route of route6 (runs/route6.rst).
+   * - O2
+     - With the correlator leaves at about 3 ns, a scheduler or combiner register near the trunk end arrived at about 1.6 ns and an ungated synchronizer at about 1.1 ns, a skew of 1.4 to 1.9 ns against 0.6 ns, on paths that link these groups (commands, snapshot arbitration, the request queue's read side, the synchronized resets).
+     - serious
+     - The near units' branch gets a buffer in the stage of the unit gates and one more beside its register buffer, the leaf gates of every branch take their clock one level above the registers, and the SRAM clock pins join the leaf level of their branch.
+     - The clock script at ss on every clk_core sink, and hold in shift mode (runs/route6.rst).
+   * - O3
+     - The farthest sink lies 3.45 mm from the pin. At the 0.88 ns/mm of the plan's trunk budget the insertion is 3.8 ns before derate, against 3.5 ns.
+     - serious
+     - Segment budgets come from a measured ``clkbuf_16`` segment at ss with the derate (runs/clock_segment.rst): the trunk is one segment from the root buffer to the gates, and each gate drives its branch buffers beside it.
+     - The clock script at ss on the routed layout (runs/route6.rst).
+   * - O4
+     - The first layout had the unit gates and measured 6.27 mW at idle against the 5.42 mW allowed. Removing its delay-buffer chain was estimated to save well under 1 mW.
+     - serious
+     - The idle power is broken down by clock and unit (runs/idle_power_route5.rst). The register file's storage and configuration registers and the capture unit's record logic are gated by their enables, and the tree is built without delay buffers, which drew 2.1 mW at idle in route5.
+     - The idle power script on the routed netlist (runs/route6.rst).
+   * - O5
+     - The withdrawn outline's 76% is sign-off's figure on the routed cells. On the synthesized cells it is 74%.
+     - minor
+     - Both figures are stated in the specification, section Outline and utilization.
+     - The utilization script on route5's floorplan (74.1%).
 
 Two budgets were close without a failing case. The clk_core insertion from a south pin to the north row was estimated at about 3.1 ns before derates against 3.5 ns, so the trunk runs to the die centre, and the clock script measures insertion and skew on the first clock tree. Idle power was estimated at about 10% of full load against 15%, and the idle power script measures it on the first routed netlist.

@@ -1,7 +1,7 @@
 YAMBA-ACQ integration notes
 ===========================
 
-``yamba_acq`` is a hard block on sky130hd with nine SRAM macros, a core of about 2,270 by 1,615 um and a margin of 10 um around it. The exact outline is the one in its LEF. The block is delivered twice, as ``yamba_acq`` and as ``yamba_acq_eco``, the ECO for the late kit update. The ECO keeps the outline, pins, macro placement and clock gates, so either one fits the same place in the chip. The ports, registers and reset outcomes are specified in the interface document, and the engine, its clocking and its floorplan in the specification.
+``yamba_acq`` is a hard block on sky130hd with nine SRAM macros, a core of 2,846.94 by 2,034.56 um and a margin of 10.12 um at the west and east and 10.88 um at the south and north, which gives an outline of 2,867.18 by 2,056.32 um. The exact outline is the one in its LEF. The block is delivered twice, as ``yamba_acq`` and as ``yamba_acq_eco``, the ECO for the late kit update. The ECO keeps the outline, pins, macro placement and clock gates, so either one fits the same place in the chip. The ports, registers and reset outcomes are specified in the interface document, and the engine, its clocking and its floorplan in the specification.
 
 Pins
 ----
@@ -124,7 +124,7 @@ Power
 
 The block has one supply and its ground, ``VDD`` and ``VSS``, which reach the cells' VPWR and VGND pins and the SRAMs' vccd1 and vssd1. Its supply pins are horizontal met5 straps, 1.6 um wide at a pitch of 55.2 um, running across the core from its west to its east edge (10.12 um inside the outline on each side). They are the part of the chip's met5 grid that lies over the block, so the chip grid must use the same pitch and track positions there and connect every strap at both ends.
 
-The static drop inside the block is at most 3% of the supply on each rail, counted from these pins, and it is the block's whole share. The drop along the straps belongs to the chip. With both ends fed, a strap of 40.8 ohm carries 1/29 of the block current ``I`` and drops ``I`` times 0.18 ohm at its middle, 4.4 mV for the 25 mA of the nine macros at 5 mW each. Fed from one end it drops four times as much. The standard-cell current comes from the power figure in the run records.
+The static drop inside the block is at most 3% of the supply on each rail, counted from these pins, and it is the block's whole share. The drop along the straps belongs to the chip. With both ends fed, a strap of about 52 ohm carries 1/36 of the block current ``I`` and drops ``I`` times 0.18 ohm at its middle, 4.5 mV for the 25 mA of the nine macros at 5 mW each. Fed from one end it drops four times as much. The standard-cell current comes from the power figure in the run records.
 
 Hand-off views
 --------------

@@ -494,6 +494,8 @@ Each crossing path between two clocks in function mode is bounded by ``set_max_d
 
 Each correlator has a unit clock gate, ``u_corr_l1.u_clock_gate`` and ``u_corr_l5.u_clock_gate``, a ``sky130_fd_sc_hd__sdlclkp`` cell behind the ``clock_gate`` wrapper. Its enable is the scheduler's ``clock_enable`` or the correlator's own ``busy``. The scheduler raises ``clock_enable`` at least one cycle before it issues a command or reads a surface, and holds it while it waits for ``done`` or while the scheduler or combiner reads that correlator's memories. Both gates sit near the root of clk_core, so an idle engine stops the trees of both correlators together with the clock pins of their eight macros. The scheduler, the combiner, the core ends of the crossings and the synchronizers that carry reset states stay on the ungated part of the tree. Synthesis adds further gates of the same type from register enables, at the leaves.
 
+The register file and the capture unit have gates of the same kind. ``u_regs.u_config_gate`` clocks the configuration registers and the request tag for the cycle of a bus write. Each queue clocks its words through a gate that opens only for a push, ``u_regs.u_req_fifo.u_entry_gate`` on clk_ahb and ``u_regs.u_res_fifo.u_entry_gate`` on clk_core. ``u_capture.u_record_gate`` clocks the capture control, the record fields, the snapshot writes and the registered sample data from a command until the record and its holdoff are done, and while the core is in reset. The AHB front end, the queue pointers and their clears, the sample strobes, the epoch and L5 sample counts and every synchronizer stay on the free clocks.
+
 The test enable of every clock gate is ``gate_test_enable``, that is ``scan_en | test_mode``, so every gate is open in shift mode and during scan capture.
 
 Resets and crossings
@@ -608,9 +610,36 @@ In shift mode ``scan_en`` and ``test_mode`` are high and the three clocks run to
 Floorplan
 ---------
 
-The block is a rectangle with a core of about 1.4:1 and a margin of 10 um on each side of the core. The nine macros stand in a grid of three rows and three columns, each with its 683 um side (or the long side of a smaller macro) horizontal, in R0 or MX, and each with a keep-out of 30 um in which no cell is placed. Logic is placed in the channels along the long faces of the macro rows and in the open parts of the middle row. The gaps between the macros of a row and the ends of the rows are keep-out only, and they carry the wiring between the channels.
+The block is a rectangle with a core of about 1.4:1 and a margin of 10 um on each side of the core. The nine macros stand in three rows, each with its 683 um side (or the long side of a smaller macro) horizontal, in R0 or MX, and each with a keep-out of 30 um in which no cell is placed. Logic is placed in the channels along the long faces of the macro rows and in the open parts of the middle row. The openings of the outer rows, that is the gaps between their macros and the row ends, carry the wiring between the channels, and the placer keeps logic out of them (soft blockages).
 
-The SRAM LEFs block met1 to met4 over each whole macro and no signal may use met5, so every wire of the block runs in the channels, gaps and strips. The keep-out is therefore sized for routing rather than for placement. With a halo of 10 um, the first legal placement needed 118.8% of the met1 to met4 capacity of its 0.87 mm2 of channels in a global route (met2 at 155%). The keep-outs are counted out of the core for the utilization, as the halos were, so the same 46% gives about 1.2 mm2 of channels. Each row ends 30 um inside the core, so that its keep-outs reach the core edges, and the width that the 1.4:1 outline leaves beyond the minimum spacing of 60 um goes into the gaps. A row is therefore never flush with the core edge, and a wire can reach the far face of an end macro without crossing it.
+The SRAM LEFs block met1 to met4 over each whole macro and no signal may use met5, so every wire of the block runs in the channels, openings and edge strips. A row of three 2 kB macros leaves about 800 um of the core width for its openings, which the rows share out by the nets that cross each opening. The widths below come from the first layout, whose placement had 40, 142, 329 and 24 nets across the south row's openings (west end, two gaps, east end), 239, 186, 332 and 64 across the middle row's and 287, 323, 485 and 115 across the north row's. The south row's second gap lies under the middle row's gap between the surfaces, so that the core clock trunk runs straight up from its pin. ``scripts/crossing_nets.tcl`` counts the crossing nets of a placement, opening by opening, against the met2 and met4 tracks that each offers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Row
+     - West end (um)
+     - First gap (um)
+     - Second gap (um)
+     - East end (um)
+   * - north
+     - 189
+     - 213
+     - 319
+     - rest, about 77
+   * - middle
+     - 150
+     - 180
+     - 440
+     - rest, about 460
+   * - south
+     - 50
+     - 152
+     - 240
+     - rest, about 357
+
+The SRAM views obstruct met1 and met2 only from 0.62 um inside their outline, while the macro layouts have met1 up to the edge. Each macro therefore gets routing obstructions on met1 and met2 over its outline and 1 um beyond it. The macro pins lie on met3 and met4 and are not affected.
 
 .. list-table::
    :header-rows: 1
@@ -624,14 +653,14 @@ The SRAM LEFs block met1 to met4 over each whole macro and no signal may use met
      - MX, read faces south
    * - middle
      - ``u_snapshot``, ``u_corr_l1.u_surface``, ``u_corr_l5.u_surface``
-     - R0 or MX, from the pin map
+     - MX, R0 and MX, each surface's write face toward its own correlator
    * - south
      - ``u_corr_l1.u_code_mem``, ``u_corr_l1.u_spec_bank0``, ``u_corr_l1.u_spec_bank1``
      - R0, read faces north
 
 The 2 kB macro has its read data (``dout1``), ``clk1`` and ``addr1[1:0]`` on one long face, and its write data (``din0``), write mask, ``addr0[1:0]`` and ``addr1[8:7]`` on the other. The other port 0 pins lie on the west short face, and ``csb1`` with ``addr1[6:2]`` on the east short face. The read faces of each correlator's row therefore face the channel between that row and the middle row, where the butterfly, product, power and load logic of that correlator is placed (the L1 channel and the L5 channel). The write buses of the banks reach their write faces through the gaps between macros and along the strip between the row and the die edge. Each gap carries the read address of the macro on its west side and the write controls of the macro on its east side.
 
-In the middle row the capture unit lies between the west edge and the snapshot, whose port 0 controls face west. The scheduler and combiner lie between the two surfaces. The register file runs along the north edge, above the north row. The free height of the core beside the three rows is divided in the ratio 1.5, 3, 3 and 2 between the south strip, the L1 channel, the L5 channel and the north strip. The middle row is aligned at its top, so the L1 channel also gets the 30 um by which the snapshot is taller than the surfaces. Macro positions and orientations are refined from the pin map and the congestion map of the first placement, which also shows whether the channels carry the logic.
+In the middle row the capture unit lies between the west edge and the snapshot, whose port 0 controls face west. The scheduler and combiner lie in the wide gap between the two surfaces, which also holds the trunk end of the core clock, the two unit gates and the core reset synchronizer. The register file runs along the north edge, above the north row. The free height of the core beside the three rows is divided in the ratio 1.5, 3, 3 and 2 between the south strip, the L1 channel, the L5 channel and the north strip. The middle row is aligned at its top, so the L1 channel also gets the 30 um by which the snapshot is taller than the surfaces. Each arrangement is judged by its crossing-net counts, a global route trial and the congestion map before the clock tree is built.
 
 Pins are placed on three edges, next to the logic that serves them: the sample bus on the west edge within the middle row's height, beside the capture unit, the AHB-Lite port and ``irq`` on the north edge along the register file, and the core clock, core reset and test ports on the south edge. The east edge has no pins. The list of pins by edge and layer is in the integration notes.
 
@@ -641,7 +670,7 @@ Signals and clocks use met1 to met4, and no signal uses met5. The power grid has
 - Vertical straps on met4, 1.6 um wide at a pitch of 40.48 um, over the standard-cell area. The SRAM LEFs block met1 to met4 over each whole macro, rings included, so no met4 strap crosses a macro.
 - Horizontal straps on met5, 1.6 um wide at a pitch of 55.2 um, across the whole block. They join the met4 straps and, through via4, the met4 segments of every macro ring, which is the only way to reach a macro supply. These straps are the part of the chip's met5 grid that lies over the block, and they are the supply pins of the block over their whole length.
 
-Each clock enters at its pin and is buffered to a trunk. The ``clk_core`` pin sits on the south edge in line with one of the two inner gaps of the south row, close to the middle of the edge, so that its trunk reaches the L1 channel without going round a macro. The trunk runs on to the middle of the die, where the two unit gates sit in the nearest free space, and the trees of the correlators and of the ungated core logic branch from there. The ``clk_smp`` tree serves the capture unit and the snapshot write port near the west edge, and the ``clk_ahb`` tree the register file along the north edge. The trunks use met3 and met4.
+Each clock enters at its pin through a buffer. The ``clk_core`` pin sits on the south edge under the middle row's gap between the surfaces, and its root buffer drives one trunk segment straight up to the trunk end in that gap, where the two unit gates sit. The ``clk_smp`` tree serves the capture unit and the snapshot write port near the west edge, and the ``clk_ahb`` tree the register file along the north edge. The trunk uses met3 and met4 with a rule of double width and spacing.
 
 Sizes and margins
 -----------------
@@ -680,39 +709,11 @@ The read data of a macro arrives after the falling edge, so the register at edge
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Utilization is the standard-cell area of the synthesized netlist, scan flops included, divided by the core area less the macros and their 30 um keep-outs, clipped to the core and counted once. It is 46% at the first floorplan of the frozen RTL, which fixes the outline, and the outline then joins the block's limits. The macro sizes are taken from the macro LEF files.
+Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over the core area. It is the figure that ``initialize_floorplan -utilization`` and the placement check of sign-off count. The outline is sized at 46% and a core aspect of 1.4 from the netlist at the first floorplan, and the utilization script fails when that floorplan lies more than one point off 46%. The macro sizes are taken from the macro LEF files, and the nine macros have 2,385,755 um2.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 18 14 14 14
+On the RTL frozen for the first layout, 275,732 um2 of cells with scan flops gave a core of 2,846.02 by 2,031.84 um (5.78 mm2). The RTL with the register file and capture gates (see Idle power) gives 277,235 um2 and a core of 2,846.94 by 2,034.56 um (5.79 mm2, run route6), a die of 2,867.18 by 2,056.32 um with the margin. The macros take 41% of the core, and 3.4 mm2 remain for cells and wires. The limits hold the die area between 5.76 and 6.00 mm2 and its aspect between 1.35 and 1.45.
 
-   * - Macro
-     - Size (um)
-     - Count
-     - Area (mm2)
-     - With halo (mm2)
-   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
-     - 683.1 x 416.54
-     - 7
-     - 1.992
-     - 2.149
-   * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - 479.78 x 397.5
-     - 1
-     - 0.191
-     - 0.209
-   * - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
-     - 455.3 x 446.46
-     - 1
-     - 0.203
-     - 0.222
-   * - total
-     -
-     - 9
-     - 2.386
-     - 2.579
-
-The plan sized the outline with 10 um halos, as follows, before the first global route showed that its channels could not carry the wiring. With 0.5 mm2 of standard cells, 46% asks for 1.087 mm2 of placement area, so the core is 3.666 mm2, about 2,270 by 1,615 um at 1.4:1. The cell area of the frozen netlist is given by the synthesis run record, and the outline follows from it in the same way. A row of three 2 kB macros with 60 um between them is 2,169 um long, which leaves about 50 um at each end of a 2,270 um row, 40 um of it outside the halo. The three rows are 1,280 um high (the snapshot sets the middle row at 446.46 um), which leaves about 335 um for the two channels and the two edge strips. The placed utilization is given by the placement run record. Note that the placement check of sign-off reports cells and macros over the core, which is about 79% for the same floorplan. With the 30 um keep-outs and the 275,732 um2 of cells at FFT_WIDTH 14, the core is 2,241.12 by 1,602.08 um (3.590 mm2) at 45.7% (run route3).
+The first layout counted the utilization over the core less the macros and their keep-outs. That gave a core of 3.59 mm2 with the macros at 66% of it, 74% by the count above on the synthesized cells and 76% in the placement check on the routed cells. Its global route used 72% of the tracks and overflowed by 100,286, nearly all where nets crossed the macro rows, because each row of three 2 kB macros left only 192 um of a 2,241 um core for its gaps and ends. That outline is withdrawn, and its figures remain in the run records of route1 to route5.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -724,28 +725,63 @@ The met4 sides of every macro ring are at least 388 um long, so at least seven m
 Clock tree
 ~~~~~~~~~~
 
-The clk_core tree must have an insertion delay of at most 3.5 ns and a skew of at most 0.6 ns at the slow corner, over every sink including the 17 SRAM clock pins. The tree reaches several thousand flops. From the pin to the unit gates the trunk is about 1.2 mm long, and from the gates to the farthest sink, a macro clock pin in a corner of the die, about 2 mm. At ``ss_100C_1v60`` a ``clkbuf_16`` stage with 0.22 ns input slew and 0.18 pF load takes about 0.48 ns, and a ``sdlclkp_4`` gate with 0.09 pF takes about 0.63 ns. The budget is as follows.
+The clk_core tree must have an insertion delay of at most 3.5 ns and a skew of at most 0.6 ns at the slow corner, over every sink including the 17 SRAM clock pins. Every clock pin must see at most 150 ps of slew at the typical corner. The farthest sink lies 3.45 mm of Manhattan distance from the pin. The tree is built by structure, level by level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 76 24
+   :widths: 26 74
 
-   * - Segment of the slowest path
-     - Budget
-   * - pin to the unit gates, three buffers and the trunk
-     - 1.2 ns
-   * - unit clock gate
-     - 0.6 ns
-   * - gate to the farthest sink, four levels
-     - 1.5 ns
-   * - reserve, which also takes the 5% OCV derate (about 0.17 ns)
-     - 0.2 ns
-   * - insertion, at most
-     - 3.5 ns
+   * - Level
+     - Cells
+   * - root
+     - ``clkbuf_16`` at the pin
+   * - trunk
+     - one segment of about 1,020 um on met3 and met4, double width and spacing, to a ``clkbuf_16`` at the trunk end in the middle row's gap between the surfaces
+   * - unit stage
+     - the two unit gates (``sdlclkp_4``) and the near buffer, a ``clkbuf_16`` that stands in the gate's stage for the scheduler, the combiner, the core ends of the crossings and the synchronizers
+   * - branch stage
+     - beside each of the three, a register buffer and a leaf-gate buffer, and for the near branch one more buffer beside its register buffer, so that it has the correlators' stage count
+   * - trees
+     - one tree below each branch buffer and below each leaf gate, built by the tree builder in clusters of at most 24 pins within 80 um, with no latency balancing and no dummy loads
+   * - leaf
+     - a ``clkbuf_8`` beside each SRAM clock pin on the leaf level of its branch, and beside any clock pin more than 90 um from its driver (30 um for a leaf gate)
 
-The ungated branch, which serves the scheduler, the combiner and the core ends of the crossings, has no gate and gets a buffer in its place, so that both branches can be balanced within 0.6 ns. The SRAM clock pins are balanced like flops, and their internal delay is not in the typical model. The clock script measures insertion and skew on each clock tree at the slow corner, and the run records give the figures. clk_smp and clk_ahb have no insertion limit of their own. Their port budgets are counted from the mean clock arrival at the port registers.
+The leaf gates take their clock one level above the registers, since a gate adds its own stage and subtree. A gate that drives further gates, such as the result queue's storage gate, stays on its driver's net. No delay-buffer chain stands anywhere in the tree.
+
+Segment delays were measured on a repeated ``clkbuf_16`` segment at ``ss_100C_1v60`` with the 5% late derate and wires estimated from placement (run clock_segment). An 800 um segment takes 0.67 ns/mm on met3 and 0.55 ns/mm on met4, and a rule of double width and spacing changes this by under 1%, because the output resistance of the buffer driving the wire capacitance sets the delay. The trunk is therefore one segment. The budget of the slowest path is as follows, against what the first tree of the new outline gave (run route6, estimated from placement).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Level
+     - Budget (ns)
+     - Skew share (ns)
+     - route6 (ns)
+   * - pin, root buffer and trunk
+     - 0.47
+     - 0.00
+     - 0.79
+   * - unit gate or near buffer
+     - 0.46
+     - 0.10
+     - 0.34 to 0.46
+   * - branch buffers and trees, leaf included
+     - 2.31
+     - 0.35
+     - 2.4 to 3.8
+   * - reserve
+     - 0.26
+     - 0.15
+     -
+   * - limit
+     - 3.50
+     - 0.60
+     - 4.97 and 1.87
+
+The tree builder's binary trees below the branch buffers are deeper and less even than the budget: a tree of 1,000 registers spread over a 2.8 mm channel has four to five levels of 0.35 to 0.6 ns and spreads its leaves over about 1 ns. The run records give the figures of each run. clk_smp and clk_ahb have no insertion limit of their own. Their port budgets are counted from the mean clock arrival at the port registers.
 
 Idle power
 ~~~~~~~~~~
 
-With no request queued and all three clocks running, the standard-cell power must be at most 15% of the full-load power of the workload run. In that state both unit gates are closed, and only the core trunk up to the gates, the scheduler with its enable-gated registers, the synchronizers, the capture unit with its counts, and the register file still switch. The gates near the root make the idle power small because the clock tree's own switching dominates standard-cell power while the engine waits. The idle run of the testbench gives the activity, and the idle power script on the routed netlist gives the ratio, which the run records hold.
+With no request queued and all three clocks running, the standard-cell power must be at most 15% of the full-load power of the workload run. In that state both unit gates are closed, and only the core trunk up to the gates, the scheduler with its enable-gated registers, the synchronizers, the capture unit's strobes and counts, and the AHB front end still switch. The breakdown of the first layout's idle power by clock and unit is in the run record idle_power_route5: its clk_core tree drew 4.25 mW of the 6.27 mW, 2.13 mW of it in the delay-buffer chain of the tree builder, which the structured tree does not have. The gates near the root make the idle power small because the clock tree's own switching dominates standard-cell power while the engine waits. The idle run of the testbench gives the activity, and the idle power script on the routed netlist gives the ratio, which the run records hold.
