@@ -7,3 +7,5 @@ route3,a222642,global route,0.036,-3.135,0.000,111078,,369900
 place4,9041db8,global route trial (fences),-30.383,,0.000,131609,,
 route4,e3f46e8,global route (repair stopped),-0.491,,0.000,99713,,370298
 route5,04f3468,GDS and whole sign-off (detailed route stopped),-6.702,-444.212,-5.766,100286,84643,358810
+place6,7ed80ba,global route (density 0.6 on the new outline),,,,1911,,
+route6,6736894,global route and repair,-0.161,-0.161,-0.900,106,,

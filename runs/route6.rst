@@ -1,0 +1,134 @@
+route6: the new outline through to GDS
+======================================
+
+route6 is the first layout of the outline that counts cells and macros at 46% of the core, built by
+``make gds`` at the pinned 8 threads from the RTL of commit 52eb590 (the register file and capture gates) and
+the flow of commit 6736894. Its first attempts stopped at the global route, and what each showed is
+kept below. It replaces route5's floorplan, clock tree and repair stages.
+
+Floorplan
+---------
+
+The netlist has 277,235 um2 of standard cells with scan flops and 2,385,755 um2 of macros, so 46% gives a
+core of 2,846.94 by 2,034.56 um and a die of 2,867.18 by 2,056.32 um (5.896 mm2, aspect 1.394). The
+utilization script reads 46.0% on the first floorplan. The openings of each macro row were sized from the nets
+that crossed them in route5 (``scripts/crossing_nets.tcl``). On route6's placement the busiest opening carries
+63% of its met2 and met4 tracks:
+
+.. code-block:: text
+
+   row 0 (south):  west_end  49.7 um  162 tracks   33 nets 20.4 %   gap_1 151.8 um  495 tracks 151 nets 30.5 %
+                   gap_2    239.7 um  781 tracks  324 nets 41.5 %   east_end 356.5 um 1162 tracks   2 nets  0.2 %
+   row 1 (middle): west_end 150.0 um  489 tracks   31 nets  6.3 %   gap_1 180.0 um  586 tracks 273 nets 46.6 %
+                   gap_2    439.8 um 1432 tracks  725 nets 50.6 %   east_end 459.1 um 1495 tracks   2 nets  0.1 %
+   row 2 (north):  west_end 188.6 um  613 tracks   32 nets  5.2 %   gap_1 213.0 um  693 tracks 439 nets 63.3 %
+                   gap_2    318.8 um 1038 tracks  268 nets 25.8 %   east_end  77.3 um  252 tracks   0 nets  0.0 %
+
+The east ends of the south and middle rows carry almost nothing, because the placer keeps both correlators
+in the western and middle parts of their channels. They are left for a later arrangement.
+
+Global route trials
+-------------------
+
+The first placement of the new outline at the old density of 0.6 packed each correlator into a dense block
+in the middle of its channel. Its global route (15 congestion iterations, adjustments 0.2, 0.2, 0.1 and 0.1
+on met1 to met4) used 30% of the block's tracks and overflowed by 1,911, against route5's 100,286. The
+overflow lay at the edges of those blocks and at the macro corners next to them.
+
+.. code-block:: text
+
+   Total          2723186        817154           30.01%            11 / 13 / 1911
+
+At a density of 0.4 and adjustments of 0.1, 0.1, 0.05 and 0.05, a trial of 10 iterations on the legal
+placement overflowed by 376, mostly on met2 at the mouths of the middle row's openings. The stage itself
+(30 iterations) ended at 99:
+
+.. code-block:: text
+
+   met2            848779        297719           35.08%             0 /  1 / 11
+   met3            638058        172622           27.05%             2 /  0 / 66
+   met4            423335         87816           20.74%             0 /  1 / 22
+   Total          2908981        857375           29.47%             2 /  2 / 99
+
+Two variants from the same tree gave 112 (met3 and met4 unadjusted) and 88 (50 iterations). In all three the
+congestion report lists only gcells of capacity 0 and usage 1 on the row above the top edge of the north
+row, where the write-face pins of the L5 macros are reached through a gcell that the macro view and its met1
+and met2 keep-out block. The stage now stops on any other overflowing gcell, or on more than 20 such ones.
+
+Clock tree
+----------
+
+No delay buffer stands in the tree. On placement parasitics at ss the clock script gives for clk_core an
+insertion of 4.996 ns and a skew of 1.942 ns over 3,948 sinks, against 3.5 and 0.6 ns, and seven of 4,619 clock
+pins see more than 150 ps at tt (worst 261 ps). By sink group (ns):
+
+.. code-block:: text
+
+   near leaf-gated registers (sched, combine)      803  3.866 to 4.641
+   near registers and synchronizers                 82  3.054 to 4.166
+   result queue storage (gate on the near net)     516  3.605 to 3.884
+   L1 leaf-gated registers                         243  4.270 to 4.996
+   L1 registers and SRAM clock pins               1082  3.603 to 4.698
+   L5 leaf-gated registers                         237  4.142 to 4.691
+   L5 registers and SRAM clock pins                984  3.491 to 4.780
+
+The spread inside each branch, about 1 ns, comes from the tree builder's binary trees below the branch
+buffers: 1,000 registers over a 2.8 mm channel take four to five levels of 0.35 to 0.6 ns, with unequal wire
+on each. Three arrangements were tried, the first two on a placement of the new outline with the frozen RTL
+at density 0.6, the third on route6's own placement, all on placement parasitics at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion (ns)
+     - Skew (ns)
+   * - the tree builder below the trunk and the unit gates, SRAM pins on their nets
+     - 5.494
+     - 2.852
+   * - branch buffers beside each gate, leaf gates one level higher, a level buffer on the near branch, SRAM
+       pins on the nearest leaf net, clusters of 40 within 150 um
+     - 4.248
+     - 1.443
+   * - as the second with clusters of 24 within 80 um, a leaf buffer for each SRAM pin and for far pins, a
+       buffer at the trunk end
+     - 4.996
+     - 1.942
+
+The second gave the lowest figures, but 1,412 of its clock pins saw more than 150 ps at tt, the sign-off
+limit. The third keeps every pin but seven within it, and is the one in the flow.
+
+Global route and repair
+-----------------------
+
+The stage's first runs showed three faults, each fixed before the next:
+
+- The repair on the global-route parasitics ended with GRT-0232 in its incremental route on the same capacity-0
+  pin gcells. Without that repair the route held nets detoured by millimetres (one net of 92 um half-perimeter
+  had 5.4 mm of guides), and timing on its parasitics read -33.751 ns with a TNS of -1,597 ns. With
+  ``-allow_congestion`` on the incremental route, a trial of the same tree went from -3.427 ns (TNS -169 ns)
+  to +0.044 ns in 55 s.
+- ``repair_antennas`` on the guides placed 10,685 diodes on 5,035 nets, and their incremental route had not
+  ended after 25 minutes. Antennas are repaired after the detailed route instead.
+- A detailed route started from the unrepaired route had 79,125 violations after its first iteration and
+  55,918 after its second; it was stopped, since its timing rested on the detoured nets.
+
+The stage as committed (repair of design rules and setup on global-route parasitics, 30 congestion
+iterations) ended as follows. The repair placed 1,078 buffers on 909 nets and fixed 49 of 49 setup
+endpoints but one:
+
+.. code-block:: text
+
+   Total          2908984        854882           29.39%             2 /  3 / 106
+   [INFO FLW-0012] 8_groute: 9 overflowing gcells, 9 of them of capacity 0
+   [INFO FLW-0002] 8_groute worst slack: clk_core -0.161, clk_smp 5.919, clk_ahb 2.948; tns -0.161
+   [INFO FLW-0006] 8_groute worst hold slack: -0.900
+
+Hold misses on 54 of the 20 x 20 reported paths in function mode, on the reset and reset-state paths of
+the sample domain into the capture unit (worst -0.900 ns, ``u_rst_smp.stage[1]_reg`` to
+``u_capture.start_count[6]_reg``), which the hold stage had met on placement parasitics. The layout picture
+``runs/yamba_acq_groute.png`` (made by ``flow/picture.py`` from the legal placement and the congestion report
+of this stage) marks the nine gcells in red along the top edge of the north row.
+
+The detailed route started at 19:17 from this global route with the committed settings (64 iterations at
+most, three antenna rounds, 8 threads).
