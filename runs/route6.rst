@@ -124,7 +124,7 @@ endpoints but one:
    [INFO FLW-0002] 8_groute worst slack: clk_core -0.161, clk_smp 5.919, clk_ahb 2.948; tns -0.161
    [INFO FLW-0006] 8_groute worst hold slack: -0.900
 
-Hold misses on 54 of the 20 x 20 reported paths in function mode, on the reset and reset-state paths of
+Hold misses on 54 of the paths in the stage's hold report in function mode, all on the reset and reset-state paths of
 the sample domain into the capture unit (worst -0.900 ns, ``u_rst_smp.stage[1]_reg`` to
 ``u_capture.start_count[6]_reg``), which the hold stage had met on placement parasitics. The layout picture
 ``runs/yamba_acq_groute.png`` (made by ``flow/picture.py`` from the legal placement and the congestion report

@@ -1,22 +1,19 @@
-# cells banned by the late kit update: delay buffers and drive-1 xor and xnor
-set banned {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set name [$master getName]
-    if {[regexp {__(dlygate|dlymetal|clkdlybuf|dlybuf)} $name] || [regexp {__x(n)?or[23]_1$} $name]} {
-      lappend banned $name
-    }
-  }
-}
-set_dont_use $banned
+# late kit update: delay buffers and drive-1 xor and xnor gates are banned
 
-# swap each banned instance for the drive-2 cell of its function, where the footprint allows
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [[$inst getMaster] getName]
-  if {$name in $banned && [regsub {_1$} $name {_2} stronger]} {
-    set master [[ord::get_db] findMaster $stronger]
-    if {$master ne "NULL"} {
-      $inst swapMaster $master
-    }
-  }
-}
+# each delay buffer becomes this buffer in place, and hold repair adds the delay that it lacks
+set eco_delay_buffer sky130_fd_sc_hd__buf_1
+
+# repair
+set eco_hold_margin $hold_margin
+set eco_setup_margin 0.0
+set eco_repair_tns 100
+set eco_setup_repair 1
+set eco_chain_rounds 8
+set eco_chain_setup_reserve 0.5
+
+# placement of new and resized cells, every other cell locked
+set eco_max_displacement {1000 400}
+
+# routing of the touched nets
+set eco_droute_iterations 64
+set eco_antenna_rounds 3
