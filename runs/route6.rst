@@ -130,5 +130,25 @@ the sample domain into the capture unit (worst -0.900 ns, ``u_rst_smp.stage[1]_r
 ``runs/yamba_acq_groute.png`` (made by ``flow/picture.py`` from the legal placement and the congestion report
 of this stage) marks the nine gcells in red along the top edge of the north row.
 
-The detailed route started at 19:17 from this global route with the committed settings (64 iterations at
-most, three antenna rounds, 8 threads).
+Detailed route
+--------------
+
+The detailed route started from this global route with the committed settings (64 iterations at most,
+three antenna rounds, 8 threads). Its violations fell by about a quarter an iteration, nearly all met1 shorts:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 76874.
+   [INFO DRT-0199]   Number of violations = 55146.
+   Viol/Layer        mcon   met1    via   met2   via2   met3   met4
+   Cut Spacing        138      0      1      0      3      0      0
+   Metal Spacing        0   7595      0   1111      0    544      4
+   Short                0  38738      9   5993      1    860    144
+
+At about nine minutes an iteration it would not have ended within the session, and the database is written
+only at its end, so it was stopped after two iterations and started again with ``DROUTE_ITERATIONS=4
+ANTENNA_ROUNDS=0`` (iterations 0 to 4, no antenna round), as route5 was. A make of the committed settings
+does not repeat that route. The met1 shorts point at the global-route adjustment of met1, which this run
+lowered from 0.2 to 0.1: met1 carries 1,999 of the 5,846 mm of wire, and the sign-off tool's notes on closing (``signoff help closing``)
+advise 0.6 on met1 for sky130hd. That change, which moves wire to met2 to met4 where the global route used
+21 to 35% of the tracks, is the next run's first item.
