@@ -29,7 +29,7 @@ proc buffer_tree {net tile group master} {
     set index 0
     dict for {key terms} $tiles {
       set name [$net getName]_tree_${level}_$index
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
       set output [odb::dbNet_create $block $name]
       set sum_x 0
       set sum_y 0

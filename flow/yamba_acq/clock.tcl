@@ -95,7 +95,7 @@ set trunk_nets [list $net]
 for {set step 1} {$step <= $steps} {incr step} {
   set buffer [odb::dbInst_create $block $trunk_master clk_core_trunk_$step]
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block clk_core_trunk_$step]
+  set net [odb::dbNet_create $block clknet_core_trunk_$step]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   $buffer setLocation [expr {$root_x + ($centre_x - $root_x) * $step / $steps}] \
@@ -105,7 +105,7 @@ for {set step 1} {$step <= $steps} {incr step} {
 }
 set trunk_net $net
 set near [odb::dbInst_create $block $trunk_master clk_core_near]
-set near_net [odb::dbNet_create $block clk_core_near]
+set near_net [odb::dbNet_create $block clknet_core_near]
 $near_net setSigType CLOCK
 foreach term [$root_net getITerms] {
   set inst [$term getInst]
@@ -148,8 +148,8 @@ proc split_branch {driver x y} {
   set name [string map {. _} [$driver getName]]
   set flops [odb::dbInst_create $block $master ${name}_registers]
   set gates [odb::dbInst_create $block $master ${name}_gates]
-  set flop_net [odb::dbNet_create $block ${name}_registers]
-  set gate_net [odb::dbNet_create $block ${name}_gates]
+  set flop_net [odb::dbNet_create $block clknet_${name}_registers]
+  set gate_net [odb::dbNet_create $block clknet_${name}_gates]
   foreach term [$net getITerms] {
     if {[[$term getMTerm] getIoType] ne "INPUT"} {
       continue
@@ -184,7 +184,7 @@ foreach driver $branch_drivers {
 # The near registers are few and their tree has one level less than a correlator's, so one more buffer
 # beside the near registers buffer gives them the correlators' stage count.
 set level [odb::dbInst_create $block $trunk_master clk_core_near_level]
-set level_net [odb::dbNet_create $block clk_core_near_level]
+set level_net [odb::dbNet_create $block clknet_core_near_level]
 $level_net setSigType CLOCK
 set registers_net [[[$block findInst clk_core_near_registers] findITerm X] getNet]
 foreach term [$registers_net getITerms] {
@@ -203,7 +203,7 @@ lappend branch_buffers $level
 # The tree builder moves the driver of a clock net to the middle of its sinks unless it is fixed.
 detailed_placement -max_displacement {1000 400}
 foreach name [list clk_core_root_buffer clk_smp_root_buffer clk_ahb_root_buffer clk_core_near \
-    u_corr_l1.u_clock_gate.u_cell u_corr_l5.u_clock_gate.u_cell {*}[lmap net [lrange $trunk_nets 1 end] {$net getName}] \
+    u_corr_l1.u_clock_gate.u_cell u_corr_l5.u_clock_gate.u_cell {*}[lmap net [lrange $trunk_nets 1 end] {string cat clk_ [string range [$net getName] 7 end]}] \
     {*}[lmap inst $branch_buffers {$inst getName}]] {
   [$block findInst $name] setPlacementStatus FIRM
 }
@@ -295,7 +295,7 @@ foreach item $sram_clocks {
   }
   set name [string map {. _} [[$term getInst] getName]]_[[$term getMTerm] getName]
   set buffer [odb::dbInst_create $block $leaf_master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block clknet_$name]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm X] connect $output
@@ -342,7 +342,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
     continue
   }
-  if {[string match clk_core_trunk* [$net getName]] || [$net getName] eq "clk_core_root"} {
+  if {[string match clknet_core_trunk* [$net getName]] || [$net getName] eq "clk_core_root"} {
     continue
   }
   set groups [dict create]
