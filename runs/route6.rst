@@ -152,3 +152,105 @@ does not repeat that route. The met1 shorts point at the global-route adjustment
 lowered from 0.2 to 0.1: met1 carries 1,999 of the 5,846 mm of wire, and the sign-off tool's notes on closing (``signoff help closing``)
 advise 0.6 on met1 for sky130hd. That change, which moves wire to met2 to met4 where the global route used
 21 to 35% of the tracks, is the next run's first item.
+
+The shortened route ran its five iterations in 48 minutes and left 10,798 violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 76874.
+   [INFO DRT-0199]   Number of violations = 55146.
+   [INFO DRT-0199]   Number of violations = 51698.
+   [INFO DRT-0199]   Number of violations = 20170.
+   [INFO DRT-0199]   Number of violations = 10798.
+   [INFO ANT-0002] Found 1850 net violations.
+   [INFO FLW-0002] 6_final worst slack: clk_core -1.275, clk_smp 6.079, clk_ahb 3.279; tns -31.614
+   [INFO FLW-0006] 6_final worst hold slack: -1.206
+
+Sign-off
+--------
+
+``signoff run signoff/yamba_acq.toml -j 8`` ran on the final database and GDS in both modes at ss, tt and
+ff:
+
+.. code-block:: text
+
+   SIGNOFF FAIL yamba_acq (not signed off): 14 passed; failed: gatesim, equiv, rtl, structure, crossings,
+     power, ir, parasitics, record; open: routing, antenna, drc, lvs, slack, clocks, electrical
+
+Passed: lock, design, size, bench, coverage, mutants, corners, grid, placement, constrained, exceptions, sdc,
+macros and goals (die area 5,895,840 um2 and aspect 1.394 within the new goals). Seven checks stopped with
+an error, because the final netlist names a net and a cell alike (``clk_core_near`` and 143 more), which
+Yosys refuses: the nets that ``flow/yamba_acq/clock.tcl`` and the scan-enable tree of ``flow/repair.tcl``
+create took the names of their buffers. Both scripts now name such nets apart, which needs a new run from
+the repair stage. The failing checks, by route5's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route5
+     - route6
+   * - routing markers
+     - 17,507
+     - about 9,880 (met1 shorts 6,384, met1 spacing 1,772, met2 shorts 1,161)
+   * - DRC results in the GDS
+     - 84,643
+     - about 1,790 (m1.2 1,272, m2.2 297, m1.7 104)
+   * - LVS
+     - 501 shorts and 198,156 faults on the SRAMs' inner met1
+     - 306 shorts; no SRAM edge fault
+   * - antenna
+     - 1,542 nets
+     - 1,850 nets (no antenna round ran)
+   * - setup at ss
+     - -6.702 ns
+     - -2.147 ns, 72 of 9,546 endpoints, TNS -66.14 ns
+   * - hold
+     - -5.766 ns (shift)
+     - -2.954 ns; -1.148 ns at ss in function mode on 138 endpoints
+   * - removal at ss
+     - 
+     - -0.637 ns, 16 endpoints (sample reset into the capture unit)
+   * - clock-pin slew at tt
+     - 1,660 ps
+     - 266 ps, 19 of 4,510 pins over 150 ps
+   * - port skew at ss
+     - clk_core 0.710 ns
+     - clk_smp 2.455 ns, clk_ahb 1.692 ns, clk_core 0.608 ns
+   * - slew over 1.5 ns at ss
+     - 10,916 pins
+     - 2,745 pins (worst 4.6 ns), 421 pins over capacitance
+
+A copy of the final database with those 144 nets renamed (``clknet_`` in front of the name, no other
+change) was run with ``signoff run -D build=build/route6_named --only
+gatesim,equiv,rtl,structure,crossings,power,ir``: structure, equiv, crossings, power and IR pass, IR with
+static drop from the 37 met5 pin shapes of each rail. Gatesim and rtl had not finished when this record was
+written.
+
+The parasitics check fails on 130 nets with no or partial parasitics, opens of the unfinished route. The
+record check fails because runs/signoff.csv holds route5's figures and has no aspect ratio.
+
+Own scripts
+-----------
+
+``make own-checks`` with the final database and ``6_final.spef``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - four_state
+     - pass
+   * - scan_shift
+     - pass
+   * - clock_tree
+     - fail: clk_core insertion 6.076 ns and skew 3.488 ns at ss (limits 3.5 and 0.6 ns)
+   * - idle_power
+     - pass: 4.105 mW idle against 34.907 mW full load, 11.8% (limit 15%; route5 17.3%)
+   * - utilization
+     - pass, 46.0%
+
+The idle power passes with the register file and capture gates and a tree without delay buffers. The
+clock tree is slower on the routed wires than on placement parasitics (4.996 and 1.942 ns) because its nets
+run through the unfinished route.

@@ -9,3 +9,4 @@ route4,e3f46e8,global route (repair stopped),-0.491,,0.000,99713,,370298
 route5,04f3468,GDS and whole sign-off (detailed route stopped),-6.702,-444.212,-5.766,100286,84643,358810
 place6,7ed80ba,global route (density 0.6 on the new outline),,,,1911,,
 route6,6736894,global route and repair,-0.161,-0.161,-0.900,106,,
+route6,6736894,GDS and whole sign-off (detailed route stopped),-2.147,-66.140,-2.954,106,1790,379868
