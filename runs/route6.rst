@@ -223,9 +223,9 @@ the repair stage. The failing checks, by route5's figures:
 
 A copy of the final database with those 144 nets renamed (``clknet_`` in front of the name, no other
 change) was run with ``signoff run -D build=build/route6_named --only
-gatesim,equiv,rtl,structure,crossings,power,ir``: structure, equiv, crossings, power and IR pass, IR with
-static drop from the 37 met5 pin shapes of each rail. Gatesim and rtl had not finished when this record was
-written.
+gatesim,equiv,rtl,structure,crossings,power,ir``: all seven pass: gatesim (24 of 24 runs on the synthesized and
+final netlists), equiv, rtl, structure, crossings, power (84.0 mW on the workload) and IR, with static drop
+from the 37 met5 pin shapes of each rail.
 
 The parasitics check fails on 130 nets with no or partial parasitics, opens of the unfinished route. The
 record check fails because runs/signoff.csv holds route5's figures and has no aspect ratio.

@@ -39,8 +39,8 @@ Figures come from the run named, at the commit that runs/runs.csv gives. route6'
 | Testbench, twelve runs (tb/) | all pass (route6, signoff bench) |
 | Coverage | 98.9% of lines, 98.1% of branches (route6, signoff coverage, also in CI) |
 | Mutants | 29 of 30, and 20 of 20 in control logic, caught (route6, signoff mutants) |
-| Gate-level runs of the bench | see the gatesim row of signoff/pending and runs/route6.rst (the renamed copy) |
-| Equivalence and structure | pass on route6's final netlist with the clashing nets renamed |
+| Gate-level runs of the bench | 24 of 24 on the synthesized and final netlists of route6, with the clashing nets renamed |
+| Equivalence, RTL match, structure | pass on route6's final netlist with the clashing nets renamed |
 | Unit benches (tests/unit) | butterfly and transform bit-exact against the model at FFT_WIDTH 14, 15 and 16 |
 | Scan shift through all eight chains | passes on route6 (chains of 563 and 564 flops), `make scan_shift` |
 | Four-state simulation | passes on the RTL, the synthesized and route6's final netlist |
@@ -50,7 +50,7 @@ One mutant survives: a read-pointer synchronizer stage of the request queue with
 ## Open items
 
 - Detailed route. route6's route fell from 76,874 to 10,798 violations in five iterations, nearly all met1 shorts, and was stopped there (`DROUTE_ITERATIONS=4 ANTENNA_ROUNDS=0`), so routing, DRC, LVS, antenna, parasitics, electrical and much of slack fail. A make of the committed settings (64 iterations, three antenna rounds) does not repeat it. The global-route adjustment of met1 (0.1 in this run) is the suspected cause, since met1 carries a third of the wire; raising it is the next run's first item.
-- Net names. The final netlist of route6 names 144 nets like cells (from the clock-tree and scan-enable tree scripts), so gatesim, equiv, rtl, structure, crossings, power and IR stopped in the whole run. Both scripts now name those nets apart, which has not been run through the flow. On a copy of route6 with the nets renamed, structure, equiv, crossings, power and IR pass.
+- Net names. The final netlist of route6 names 144 nets like cells (from the clock-tree and scan-enable tree scripts), so gatesim, equiv, rtl, structure, crossings, power and IR stopped in the whole run. Both scripts now name those nets apart, which has not been run through the flow. On a copy of route6 with the nets renamed, all seven pass (gatesim 24 of 24, power 84.0 mW).
 - Global route. Nine gcells of capacity 0 over the top edge of the north row overflow by one each, where the L5 macros' write-face pins are reached. The stage lets up to 20 such gcells through and stops on any other overflow. Their cause is not found: taking away the met1 and met2 keep-outs over the macros did not remove them.
 - Clock tree. clk_core insertion is 6.1 ns and skew 3.5 ns at ss on the routed wires (5.0 and 1.9 ns on placement parasitics), against 3.5 and 0.6 ns, and port-register skew fails on all three clocks. Three tree structures were tried (runs/route6.rst); the tree builder's binary trees below the branch buffers are deeper and less even than the budget of the specification.
 - Timing repair. Hold is repaired after the tree in both modes; the hold repair on global-route parasitics did not progress, and no repair or ECO stage runs on the routed database yet.
