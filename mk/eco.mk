@@ -1,0 +1,87 @@
+ECO_DIR ?= build/$(DESIGN)_eco
+ECO_START ?= $(B)/6_final.odb
+ECO_START_SPEF ?= $(basename $(ECO_START)).spef
+ECO_SYNTH ?= $(dir $(ECO_START))1_synth.v
+ECO_KIT := $(ECO_DIR)/kit
+ECO_SELFTEST_DIR ?= build/eco_selftest
+ECO_SELFTEST_ODB ?= $(B)/7_cts.odb
+export ECO_KIT
+
+# the kit's views that the notice and the corrected deck are derived from
+ECO_LIBERTY := $(wildcard $(KIT)/sky130_fd_sc_hd/lib/*.lib)
+ECO_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+ECO_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+ECO_PLATFORM_RULES := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+ECO_KIT_RULES := $(foreach rc,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre)
+ECO_LAYER_RC := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+ECO_CORRECTED := $(ECO_KIT)/$(notdir $(ECO_PLATFORM_RULES)) $(addprefix $(ECO_KIT)/,$(notdir $(ECO_KIT_RULES) $(ECO_LAYER_RC)))
+
+.PHONY: eco eco-kit eco-banned-count eco-selftest
+
+eco: $(ECO_DIR)/6_final.gds eco-banned-count
+
+eco-kit: $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
+
+$(ECO_KIT)/banned_cells.txt: scripts/banned_cells.py $(ECO_CELL_LEF) $(ECO_LIBERTY)
+	@mkdir -p $(ECO_KIT)
+	$(PYTHON_EXE) scripts/banned_cells.py --lef $(ECO_CELL_LEF) --out $@ $(ECO_LIBERTY) > $(ECO_KIT)/banned_cells.log 2>&1 \
+		|| { tail -5 $(ECO_KIT)/banned_cells.log; exit 1; }
+	@tail -1 $(ECO_KIT)/banned_cells.log
+
+$(ECO_CORRECTED) &: scripts/extraction_rules.py $(ECO_TECH_LEF) $(ECO_PLATFORM_RULES) $(ECO_KIT_RULES) $(ECO_LAYER_RC)
+	@mkdir -p $(ECO_KIT)
+	$(PYTHON_EXE) scripts/extraction_rules.py --tech-lef $(ECO_TECH_LEF) --out $(ECO_KIT) --layer-rc $(ECO_LAYER_RC) \
+		$(ECO_PLATFORM_RULES) $(ECO_KIT_RULES) > $(ECO_KIT)/extraction_rules.log 2>&1 \
+		|| { tail -5 $(ECO_KIT)/extraction_rules.log; exit 1; }
+	@tail -1 $(ECO_KIT)/extraction_rules.log
+
+# The stream rule of the block runs again in a make of its own on the ECO folder, where these rules stand aside.
+ifneq ($(abspath $(B)),$(abspath $(ECO_DIR)))
+
+# the signed-off layout, its parasitics, its netlist and the run-time sram views it was routed with
+$(ECO_DIR)/keys/eco: $(ECO_START) $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED) FORCE
+	@$(KEY) $@ $< $(ECO_START_SPEF) $(ECO_SYNTH) $(COMMON) $(SDC) $(FLOW_DIR)/eco.tcl $(BLOCK_DIR)/eco.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/keys/eco
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/sram
+	cp $(ECO_START) $(ECO_DIR)/0_signed.odb
+	cp $(ECO_START_SPEF) $(ECO_DIR)/0_signed.spef
+	cp $(ECO_SYNTH) $(ECO_DIR)/1_synth.v
+	cp $(wildcard $(dir $(ECO_START))sram/*.lef) $(ECO_DIR)/sram/
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 \
+		|| (tail -20 $(ECO_DIR)/logs/6_final.log; exit 1)
+	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/6_final.log || true
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
+	rm -f $@
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/6_final.odb $@
+
+endif
+
+eco-banned-count: $(ECO_DIR)/6_final.odb
+	@BANNED_ODB=$< BANNED_LIST=$(ECO_KIT)/banned_cells.txt openroad -no_init -exit scripts/banned_count.tcl \
+		> $(ECO_DIR)/logs/banned_count.log 2>&1; status=$$?; \
+	grep -e "^delay" -e "^xor" -e "^xnor" -e "^BANNED COUNT" $(ECO_DIR)/logs/banned_count.log; \
+	tail -1 $(ECO_DIR)/logs/banned_count.log | grep -q "^BANNED COUNT" || { echo "BANNED COUNT FAIL: the session stopped"; exit 1; }; \
+	exit $$status
+
+# Each script must fail on its bad input with the failure that the input carries, and pass on the kit.
+eco-selftest: eco-kit
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	@status=0; \
+	expect() { name=$$1; pattern=$$2; log=$(ECO_SELFTEST_DIR)/$$name.log; \
+	  if [ $$3 -ne 0 ] && grep -q -e "$$pattern" $$log; then echo "pass $$name fails: $$(tail -1 $$log)"; \
+	  else echo "FAIL $$name (status $$3): $$(tail -1 $$log)"; status=1; fi; }; \
+	$(PYTHON_EXE) scripts/banned_cells.py --lef $(ECO_CELL_LEF) --out $(ECO_SELFTEST_DIR)/banned_cells.txt \
+	  tests/cases/scripts/eco_no_delay.lib > $(ECO_SELFTEST_DIR)/banned_cells.log 2>&1; \
+	expect banned_cells "^BANNED CELLS FAIL: no delay buffer found" $$?; \
+	sed -f tests/cases/scripts/eco_rules_met5.sed $(ECO_KIT)/$(notdir $(ECO_PLATFORM_RULES)) \
+	  > $(ECO_SELFTEST_DIR)/$(notdir $(ECO_PLATFORM_RULES)); \
+	$(PYTHON_EXE) scripts/extraction_rules.py --tech-lef $(ECO_TECH_LEF) \
+	  --check $(ECO_PLATFORM_RULES) $(ECO_SELFTEST_DIR)/$(notdir $(ECO_PLATFORM_RULES)) > $(ECO_SELFTEST_DIR)/extraction_rules.log 2>&1; \
+	expect extraction_rules "^EXTRACTION RULES FAIL: .*Metal 6 .*met5.* it must be unchanged" $$?; \
+	BANNED_ODB=$(ECO_SELFTEST_ODB) BANNED_LIST=$(ECO_KIT)/banned_cells.txt openroad -no_init -exit scripts/banned_count.tcl \
+	  > $(ECO_SELFTEST_DIR)/banned_count.log 2>&1; \
+	expect banned_count "^BANNED COUNT FAIL: [1-9][0-9]* banned instances" $$?; \
+	for log in banned_cells extraction_rules; do echo "pass $$log on the kit: $$(tail -1 $(ECO_KIT)/$$log.log)"; done; \
+	exit $$status
