@@ -54,7 +54,7 @@ One mutant survives: a read-pointer synchronizer stage of the request queue with
 - Global route. Nine gcells of capacity 0 over the top edge of the north row overflow by one each, where the L5 macros' write-face pins are reached. The stage lets up to 20 such gcells through and stops on any other overflow. Their cause is not found: taking away the met1 and met2 keep-outs over the macros did not remove them.
 - Clock tree. clk_core insertion is 6.1 ns and skew 3.5 ns at ss on the routed wires (5.0 and 1.9 ns on placement parasitics), against 3.5 and 0.6 ns, and port-register skew fails on all three clocks. Three tree structures were tried (runs/route6.rst); the tree builder's binary trees below the branch buffers are deeper and less even than the budget of the specification.
 - Timing repair. Hold is repaired after the tree in both modes; the hold repair on global-route parasitics did not progress, and no repair or ECO stage runs on the routed database yet.
-- The late kit update: the banned-cell list, the corrected extraction deck and the banned-instance count are committed with their self-tests; the ECO stage, the ECO configuration and the hand-off views of both levels are not, and no ECO has run on route6.
+- The late kit update: the banned-cell list, the corrected extraction deck and the banned-instance count are committed with their self-tests (runs/eco_scripts.rst), and so are the ECO stage (`make eco`) and signoff/yamba_acq_eco.toml. The stage ran only on route5's dirty database, where the banned count fell from 2,547 to 0 and timing got worse (-11.462 ns setup after extraction with the corrected rules). It has not run on route6, and the hand-off views of both levels and release 1.0 are not built.
 - The locked limits give a planned size of 76,000 cells, twice the requirements' estimate. The locked file can't be mended here, so signoff/pending lists it and the project holds itself to 38,000.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
 
