@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -exit
 COMMON := $(FLOW_DIR)/common.tcl $(BLOCK_DIR)/setup.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place repair legal cts hold groute droute route gds groute_trial report picture picture_routed ci check_floorplan check_floorplan_test check_floorplan_tree_test clean_flow FORCE
+.PHONY: all synth floorplan pdn place repair legal cts hold groute droute route_repair route gds groute_trial report picture picture_routed ci check_floorplan check_floorplan_test check_floorplan_tree_test clean_flow FORCE
 all: legal
 
 synth: $(B)/1_synth.v
@@ -27,6 +27,7 @@ cts: $(B)/7_cts.odb
 hold: $(B)/7_hold.odb
 groute: $(B)/8_groute.odb
 droute: $(B)/9_droute.odb
+route_repair: $(B)/9_repair.odb
 route: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 
@@ -54,7 +55,11 @@ $(B)/keys/groute: $(B)/7_hold.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/groute.tcl
 $(B)/keys/droute: $(B)/8_groute.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(FLOW_DIR)/droute.tcl
-$(B)/keys/final: $(B)/9_droute.odb FORCE
+$(B)/keys/shift: $(B)/9_droute.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl
+$(B)/keys/route_repair: $(B)/9_shift.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl
+$(B)/keys/final: $(B)/9_repair.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/final.tcl
 
 # stages
@@ -86,6 +91,15 @@ $(B)/8_groute.odb: $(B)/keys/groute
 	$(call openroad_stage,groute)
 $(B)/9_droute.odb: $(B)/keys/droute
 	$(call openroad_stage,droute)
+# repair on the routed wires, shift-mode hold first and then function mode, one session each
+$(B)/9_shift.odb: $(B)/keys/shift
+	@mkdir -p $(B)/logs
+	MODE=shift $(OPENROAD) $(FLOW_DIR)/route_repair.tcl > $(B)/logs/9_shift.log 2>&1 || (tail -20 $(B)/logs/9_shift.log; exit 1)
+	@grep -e FLW-0002 -e FLW-0006 $(B)/logs/9_shift.log || true
+$(B)/9_repair.odb: $(B)/keys/route_repair
+	@mkdir -p $(B)/logs
+	MODE=func $(OPENROAD) $(FLOW_DIR)/route_repair.tcl > $(B)/logs/9_repair.log 2>&1 || (tail -20 $(B)/logs/9_repair.log; exit 1)
+	@grep -e FLW-0002 -e FLW-0006 $(B)/logs/9_repair.log || true
 $(B)/6_final.odb: $(B)/keys/final
 	$(call openroad_stage,final)
 

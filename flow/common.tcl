@@ -38,6 +38,17 @@ foreach corner {slow fast} {
   }
 }
 
+# Every cell keeps free sites on each side, for pin access on met1: route6's detailed route left 8,768 met1
+# shorts and spacing faults, two thirds of its 10,798 violations in a strip of 400 by 200 um of the L5 channel
+# where the standard cells stood at a third of the area, while all standard cells take about 8% of the area
+# outside the macros. The
+# tie cell needs the site too, or it breaks npc.2 beside some cells.
+proc placement_padding {} {
+  global tie_cell cell_padding
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+  set_placement_padding -masters $tie_cell -left [expr {max(1, $cell_padding)}] -right [expr {max(1, $cell_padding)}]
+}
+
 proc read_constraints {} {
   global sdc_func
   read_sdc $sdc_func

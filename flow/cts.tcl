@@ -4,7 +4,7 @@ read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
+placement_padding
 source $::env(BLOCK_DIR)/clock.tcl
 detailed_placement -max_displacement {1000 400}
 

@@ -11,7 +11,6 @@ set arguments [list -droute_end_iter $droute_iterations -output_drc $report_dir/
 detailed_route {*}$arguments
 
 # antennas that the detailed wires break, one more route for each round of diodes
-set antenna_rounds 3
 if {[info exists ::env(ANTENNA_ROUNDS)]} {
   set antenna_rounds $::env(ANTENNA_ROUNDS)
 }

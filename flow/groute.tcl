@@ -15,7 +15,7 @@ set ::clock_tree_built [expr {!$trial}]
 read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
-set_placement_padding -masters $tie_cell -left 1 -right 1
+placement_padding
 
 # layer adjustments here only, since the placer reads them too
 # A trial may try other adjustments.

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 read_db $build_dir/7_cts.odb
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
-set_placement_padding -masters $tie_cell -left 1 -right 1
+placement_padding
 
 # hold in shift mode, where the three trees carry one clock and the chains cross between them
 set ::clock_tree_built 1

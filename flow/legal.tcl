@@ -4,7 +4,7 @@ read_constraints
 source $platform_dir/setRC.tcl
 
 # conb_1 next to some cells breaks npc.2
-set_placement_padding -masters $tie_cell -left 1 -right 1
+placement_padding
 detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose

@@ -6,7 +6,7 @@ set_dont_use $dont_use
 
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 source $::env(BLOCK_DIR)/place.tcl
-global_placement -density $place_density
+global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
 # scan chains by placement
 source $::env(FLOW_DIR)/scan.tcl

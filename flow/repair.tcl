@@ -74,7 +74,7 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # spread the new buffers before timing repair, since they land where the channels are already full
-global_placement -incremental -density $place_density
+global_placement -incremental -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 estimate_parasitics -placement
 repair_tie_fanout -separation 5 [get_lib_pins */$tie_cell/HI]
 repair_tie_fanout -separation 5 [get_lib_pins */$tie_cell/LO]

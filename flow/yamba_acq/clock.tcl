@@ -200,11 +200,90 @@ $level setLocation $x [expr {$y - round(12 * $dbu)}]
 $level setPlacementStatus PLACED
 lappend branch_buffers $level
 
+# The sample and fabric clocks reach their registers through up to two clock gates (the capture unit's
+# record gate and its leaf gates, the request queue's entry gate and its leaf gates). In route6 their free
+# registers, on the root net, were clocked 2.5 ns (clk_smp) and 1.7 ns (clk_ahb) ahead of the gated ones at
+# ss, which broke the port-register skew and made hold misses into the capture unit in both modes. Each group
+# of sinks on a net therefore takes one level buffer for each gate stage that it lacks, placed beside the
+# net's driver, so that every sink of the clock sees as many stages ahead of its own subtree. A gate that
+# drives gates stays on the net. Returns the nets whose subtrees the tree builder makes.
+proc gate_depth {net} {
+  set depth 0
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[[$term getMTerm] getName] eq "CLK" && [string match *dlclkp* [[$inst getMaster] getName]]} {
+      set depth [expr {max($depth, 1 + [gate_depth [[$inst findITerm GCLK] getNet]])}]
+    }
+  }
+  return $depth
+}
+proc balance_stages {net depth total x y} {
+  global block dbu trunk_master
+  set groups [dict create]
+  set deeper {}
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[[$term getMTerm] getName] eq "CLK" && [string match *dlclkp* [[$inst getMaster] getName]]} {
+      if {[drives_gates $inst]} {
+        lappend deeper $inst
+        continue
+      }
+      set lacking [expr {$total - $depth - 1}]
+    } else {
+      set lacking [expr {$total - $depth}]
+    }
+    dict lappend groups $lacking $term
+  }
+  set nets [list $net]
+  dict for {lacking terms} $groups {
+    if {$lacking == 0} {
+      continue
+    }
+    set input $net
+    for {set level 1} {$level <= $lacking} {incr level} {
+      set name [string map {. _} [$net getName]]_level${lacking}_$level
+      set buffer [odb::dbInst_create $block $trunk_master $name]
+      set output [odb::dbNet_create $block clknet_$name]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [expr {$x + $lacking * round(8 * $dbu)}] [expr {$y - $level * round(12 * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      lappend ::level_buffers $name
+      set input $output
+    }
+    foreach term $terms {
+      $term disconnect
+      $term connect $input
+    }
+    lappend nets $input
+  }
+  foreach gate $deeper {
+    lassign [$gate getLocation] gate_x gate_y
+    lappend nets {*}[balance_stages [[$gate findITerm GCLK] getNet] [expr {$depth + 1}] $total $gate_x $gate_y]
+  }
+  return $nets
+}
+set level_buffers {}
+set balanced_nets {}
+foreach port {clk_smp clk_ahb} {
+  set root [$block findInst ${port}_root_buffer]
+  set net [[$root findITerm X] getNet]
+  lassign [$root getLocation] x y
+  set total [gate_depth $net]
+  set nets [balance_stages $net 0 $total $x $y]
+  utl::info FLW 14 "$port: [expr {[llength $nets] - 1}] sink groups moved behind level buffers for $total gate stages"
+  lappend balanced_nets {*}$nets
+}
+
 # The tree builder moves the driver of a clock net to the middle of its sinks unless it is fixed.
 detailed_placement -max_displacement {1000 400}
 foreach name [list clk_core_root_buffer clk_smp_root_buffer clk_ahb_root_buffer clk_core_near \
     u_corr_l1.u_clock_gate.u_cell u_corr_l5.u_clock_gate.u_cell {*}[lmap net [lrange $trunk_nets 1 end] {string cat clk_ [string range [$net getName] 7 end]}] \
-    {*}[lmap inst $branch_buffers {$inst getName}]] {
+    {*}[lmap inst $branch_buffers {$inst getName}] {*}$level_buffers] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 create_ndr -name clock_trunk -spacing [list met3 $trunk_spacing met4 $trunk_spacing] \
@@ -244,9 +323,10 @@ foreach driver $branch_drivers {
     }
   }
 }
-foreach port {clk_smp clk_ahb} {
-  lappend tree_nets {*}[gated_nets [[[$block findInst ${port}_root_buffer] findITerm X] getNet]]
+foreach net $balanced_nets {
+  lappend tree_nets {*}[gated_nets $net]
 }
+set tree_nets [lsort -unique $tree_nets]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
   -clk_nets [lmap net $tree_nets {$net getName}] {*}$cts_options
 

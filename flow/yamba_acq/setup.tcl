@@ -95,12 +95,13 @@ set met4_pitch 40.48
 set met5_width 1.6
 set met5_pitch 55.2
 
-# placement
+# placement, with free sites on each side of every cell (flow/common.tcl)
 set place_density 0.40
+set cell_padding 1
 if {[info exists ::env(PLACE_DENSITY)]} {
   set place_density $::env(PLACE_DENSITY)
 }
-set thread_count 8
+set thread_count 12
 if {[info exists ::env(FLOW_THREADS)]} {
   set thread_count $::env(FLOW_THREADS)
 }
@@ -120,6 +121,15 @@ set reset_tile 150.0
 set reset_group 700.0
 set reset_buffer sky130_fd_sc_hd__buf_8
 
+# repair on the routed wires (flow/route_repair.tcl), with margins for sign-off's maximum and minimum
+# extraction rules against the flow's nominal ones
+set route_repair_setup_margin 0.15
+set route_repair_hold_margin 0.1
+set route_repair_hold_buffer sky130_fd_sc_hd__dlygate4sd3_1
+set route_repair_chain_rounds 8
+set route_repair_setup_reserve 0.3
+set route_repair_displacement {500 100}
+
 # global route
 set groute_adjustments {met1 0.1 met2 0.1 met3 0.05 met4 0.05}
 set groute_iterations 30
@@ -133,6 +143,7 @@ set sram_gate_area 0.06
 
 # detailed route and fill
 set droute_iterations 64
+set antenna_rounds 3
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # scan

@@ -1,0 +1,289 @@
+# Procedures shared by the changes made on a routed database: the post-route repair of the flow and the
+# late kit update (flow/eco.tcl). Each records the start state, changes the netlist, places only the new and
+# changed cells with every other cell locked, and routes only the nets whose pins changed or moved.
+# Variables that the procedures share are in the global namespace, since the flow's stage scripts are
+# sourced at the top level.
+
+# each net's pins, by instance and pin name
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# start state: each cell's master and place apart from fill, and each net's pins
+proc record_start {} {
+  global start_cell start_pins fill_cells
+  set block [ord::get_db_block]
+  set start_cell [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+      continue
+    }
+    dict set start_cell [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set start_pins [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set start_pins [$net getName] [net_pins $net]
+    }
+  }
+}
+
+# macros with their keep-outs
+proc record_keepouts {} {
+  global keepouts
+  set keepouts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set halo [$inst getHalo]
+      set margins {0 0 0 0}
+      if {$halo ne "NULL"} {
+        set margins [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+      }
+      lassign $margins left bottom right top
+      lappend keepouts [list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+        [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
+    }
+  }
+}
+
+# whether a cell stands outside the core or in a macro's keep-out
+proc stranded {inst} {
+  global keepouts
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    return 1
+  }
+  foreach area $keepouts {
+    lassign $area x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Legalizes the named cells with every other cell locked, and returns those that the placer could not place.
+proc place_only {names} {
+  global eco_max_displacement report_dir
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set report $report_dir/eco_placement.json
+  file delete $report
+  catch {detailed_placement -max_displacement $eco_max_displacement -report_file_name $report}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set failed {}
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach {match name} [regexp -all -inline {"type": "inst",\s*"name": "([^"]*)"} [read $channel]] {
+      lappend failed $name
+    }
+    close $channel
+  }
+  return $failed
+}
+
+# Only new and changed cells move. Those that repair left in a macro's keep-out go first, since they
+# compete for the few free sites at the macro's edges. A cell that no pass places is tried alone, and
+# then at each smaller drive of its family, which needs a shorter gap. Masters in the dictionary excluded
+# are never chosen.
+proc place_changed {excluded} {
+  global start_cell eco_max_displacement
+  set block [ord::get_db_block]
+  record_keepouts
+  set moving [dict create]
+  set first [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ([dict exists $start_cell $name]
+        && [lindex [dict get $start_cell $name] 0] eq [[$inst getMaster] getName])} {
+      continue
+    }
+    dict set moving $name 1
+    if {[stranded $inst]} {
+      dict set first $name 1
+    }
+  }
+  utl::info FLW 45 "[dict size $moving] cells to place, [dict size $first] of them in keep-outs or outside the core"
+  placement_padding
+  place_only $first
+  set failed [place_only $moving]
+  set smaller 0
+  foreach name $failed {
+    set inst [$block findInst $name]
+    set family [regsub {_[0-9]+$} [[$inst getMaster] getName] {}]
+    set drives {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        set other [$master getName]
+        if {[regexp "^${family}_(\\d+)\$" $other -> drive] && $drive < [regsub {^.*_} [[$inst getMaster] getName] {}]
+            && ![dict exists $excluded $other]} {
+          lappend drives [list $drive $master]
+        }
+      }
+    }
+    set placed [expr {![llength [place_only [dict create $name 1]]]}]
+    foreach entry [lsort -integer -decreasing -index 0 $drives] {
+      if {$placed} {
+        break
+      }
+      $inst swapMaster [lindex $entry 1]
+      incr smaller
+      set placed [expr {![llength [place_only [dict create $name 1]]]}]
+    }
+    if {!$placed} {
+      utl::error FLW 46 "no legal place for $name within $eco_max_displacement um"
+    }
+  }
+  utl::info FLW 47 "[llength $failed] cells placed alone, $smaller smaller drives tried to fit them"
+  check_placement
+}
+
+# Returns the nets to route again: those of cells added, resized and moved, and those whose pins changed.
+# The moved cells' names go to the report named.
+proc touched_nets {moved_report} {
+  global start_cell start_pins
+  set block [ord::get_db_block]
+  set added 0
+  set resized 0
+  set moved {}
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cell $name]} {
+      lassign [dict get $start_cell $name] master location orient
+      set changed 0
+      if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+        set changed 1
+      }
+      if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        lappend moved $name
+        set changed 1
+      }
+      if {!$changed} {
+        continue
+      }
+    } else {
+      incr added
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $start_pins [$net getName]]
+        || [dict get $start_pins [$net getName]] ne [net_pins $net])} {
+      dict set touched [$net getName] $net
+    }
+  }
+
+  # The router misreads some wires that end in an extension (DRT-1010, seen at the SRAM pins), so every
+  # such wire is routed again too.
+  set extended 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    $decoder begin $wire
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        dict set touched [$net getName] $net
+        incr extended
+        break
+      }
+    }
+  }
+
+  set removed 0
+  dict for {name cell} $start_cell {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  utl::info FLW 42 "$added cells added, $resized resized, [llength $moved] moved and $removed removed;\
+    [dict size $touched] nets to route again, $extended of them for their wire ends"
+  set channel [open $moved_report w]
+  puts $channel [join $moved \n]
+  close $channel
+  return $touched
+}
+
+# clock gates stay as they were
+proc check_clock_gates {} {
+  global start_cell
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]
+        && (![dict exists $start_cell $name] || [dict get $start_cell $name] ne
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]])} {
+      utl::error FLW 43 "clock gate $name was added or changed"
+    }
+  }
+}
+
+# Routes the touched nets only, since the router keeps every net that still has its wires, with antenna
+# rounds after. The global route must have been started incrementally before the netlist changed.
+proc route_touched {touched name iterations antenna_rounds} {
+  global report_dir diode_cell antenna_margin
+  dict for {net_name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${name}_congestion.rpt
+  set arguments [list -droute_end_iter $iterations -output_drc $report_dir/${name}_drc.rpt -verbose 1]
+  detailed_route {*}$arguments
+  for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_route {*}$arguments
+  }
+  check_antennas -report_file $report_dir/${name}_antennas.txt
+}
+
+# Repair leaves some hold endpoints (RSZ-0064). Each of them gets a chain of the buffer at its pin, one more
+# buffer in each round, while its setup slack keeps the reserve. Returns the number of buffers.
+proc hold_chains {buffer margin rounds reserve prefix} {
+  set chained 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      lappend ends [$path pin]
+    }
+    set inserted 0
+    foreach pin $ends {
+      if {[get_property $pin slack_max] < $reserve} {
+        continue
+      }
+      insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name ${prefix}_$chained -net_name ${prefix}_net_$chained
+      incr chained
+      incr inserted
+    }
+    if {$inserted == 0} {
+      break
+    }
+  }
+  return $chained
+}

@@ -1,0 +1,55 @@
+# Repair on the routed database, one session for each mode, so that no constraint of the other mode
+# remains: hold in shift mode first, where the three trees carry one tester clock, then design rules, setup
+# and hold in function mode. Each session extracts the routed wires with the flow's nominal rules, as the
+# final stage does, and repairs with margins for sign-off's maximum and minimum rules at the slow and fast
+# corners. It changes the netlist, places only new and changed cells with every other cell locked, and
+# routes again only the nets whose pins changed or moved.
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_lib.tcl
+
+set mode $::env(MODE)
+set from [dict get {shift 9_droute func 9_shift} $mode]
+set name [dict get {shift 9_shift func 9_repair} $mode]
+set eco_max_displacement $route_repair_displacement
+
+read_db $build_dir/$from.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+placement_padding
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$name.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$name.spef
+}
+report_stage ${name}_start
+utl::info FLW 6 "${name}_start worst hold slack: [format %.3f [worst_slack -min]]"
+
+record_start
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $groute_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
+
+if {$mode eq "func"} {
+  repair_design
+  repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100
+}
+repair_timing -hold -hold_margin $route_repair_hold_margin -repair_tns 100
+set chained [hold_chains $route_repair_hold_buffer $route_repair_hold_margin $route_repair_chain_rounds \
+  $route_repair_setup_reserve ${mode}_hold]
+utl::info FLW 44 "$chained buffers in hold chains"
+report_stage ${name}_repaired
+utl::info FLW 6 "${name}_repaired worst hold slack: [format %.3f [worst_slack -min]]"
+
+place_changed [dict create]
+set touched [touched_nets $report_dir/${name}_moved.txt]
+check_clock_gates
+route_touched $touched $name $droute_iterations $antenna_rounds
+
+write_stage $name
