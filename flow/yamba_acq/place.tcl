@@ -10,8 +10,10 @@ proc macro_box {pattern} {
   utl::error FLW 4 "no macro matches $pattern"
 }
 
-# a cell fixed on the free sites of the row nearest to a point, beside the taps and cells already fixed there
+# a cell fixed on the free sites of the row nearest to a point, beside the taps and cells already fixed there,
+# with the padding of both cells between them (flow/common.tcl)
 proc fix_at {inst x y} {
+  global cell_padding
   set block [ord::get_db_block]
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -20,6 +22,7 @@ proc fix_at {inst x y} {
     }
     set site [[$row getSite] getWidth]
     set width [[$inst getMaster] getWidth]
+    set gap [expr {$site * max(1, 2 * $cell_padding)}]
     set taken {}
     foreach other [$block getInsts] {
       set other_box [$other getBBox]
@@ -30,7 +33,7 @@ proc fix_at {inst x y} {
     for {set left [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]} {$left + $width <= [$box xMax]} {incr left $site} {
       set free 1
       foreach span $taken {
-        if {$left < [lindex $span 1] + $site && $left + $width + $site > [lindex $span 0]} {
+        if {$left < [lindex $span 1] + $gap && $left + $width + $gap > [lindex $span 0]} {
           set free 0
           break
         }
