@@ -107,7 +107,8 @@ set touched [touched_nets $report_dir/eco_moved.txt]
 
 check_clock_gates
 
-route_touched $touched eco $eco_droute_iterations $eco_antenna_rounds
+unroute $touched
+reroute eco $eco_droute_iterations $eco_antenna_rounds
 
 filler_placement $fill_cells
 check_placement

@@ -1,6 +1,7 @@
 # Procedures shared by the changes made on a routed database: the post-route repair of the flow and the
 # late kit update (flow/eco.tcl). Each records the start state, changes the netlist, places only the new and
-# changed cells with every other cell locked, and routes only the nets whose pins changed or moved.
+# changed cells with every other cell locked, and routes the nets whose pins changed or moved anew in the
+# global route, before the detailed router routes the block again from the guides.
 # Variables that the procedures share are in the global namespace, since the flow's stage scripts are
 # sourced at the top level.
 
@@ -197,25 +198,6 @@ proc touched_nets {moved_report} {
     }
   }
 
-  # The router misreads some wires that end in an extension (DRT-1010, seen at the SRAM pins), so every
-  # such wire is routed again too.
-  set extended 0
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    $decoder begin $wire
-    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        dict set touched [$net getName] $net
-        incr extended
-        break
-      }
-    }
-  }
-
   set removed 0
   dict for {name cell} $start_cell {
     if {[$block findInst $name] eq "NULL"} {
@@ -223,7 +205,7 @@ proc touched_nets {moved_report} {
     }
   }
   utl::info FLW 42 "$added cells added, $resized resized, [llength $moved] moved and $removed removed;\
-    [dict size $touched] nets to route again, $extended of them for their wire ends"
+    [dict size $touched] nets touched"
   set channel [open $moved_report w]
   puts $channel [join $moved \n]
   close $channel
@@ -243,15 +225,31 @@ proc check_clock_gates {} {
   }
 }
 
-# Routes the touched nets only, since the router keeps every net that still has its wires, with antenna
-# rounds after. The global route must have been started incrementally before the netlist changed.
-proc route_touched {touched name iterations antenna_rounds} {
-  global report_dir diode_cell antenna_margin
+# Takes the wires off the touched nets, so that no stale wire stands in an extraction or a route.
+proc unroute {touched} {
   dict for {net_name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+
+# Routes the block again from the incremental global route, with antenna rounds after. The global route
+# must have been started incrementally before the netlist changed, so that it routes the touched nets anew
+# and keeps every other net's guides. The detailed router, started in a new session, does not keep the wires
+# of untouched nets: with them in place it routed every net over them again (1,156,133 violations in its
+# first iteration on route6's database). So every signal wire goes, and the router routes the whole block
+# from the guides, as after the global route stage.
+proc reroute {name iterations antenna_rounds} {
+  global report_dir diode_cell antenna_margin
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  utl::info FLW 48 "wires of $removed nets removed for the detailed route"
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${name}_congestion.rpt
   set arguments [list -droute_end_iter $iterations -output_drc $report_dir/${name}_drc.rpt -verbose 1]
   detailed_route {*}$arguments

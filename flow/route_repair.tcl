@@ -2,8 +2,10 @@
 # remains: hold in shift mode first, where the three trees carry one tester clock, then design rules, setup
 # and hold in function mode. Each session extracts the routed wires with the flow's nominal rules, as the
 # final stage does, and repairs with margins for sign-off's maximum and minimum rules at the slow and fast
-# corners. It changes the netlist, places only new and changed cells with every other cell locked, and
-# routes again only the nets whose pins changed or moved.
+# corners. It changes the netlist and places only new and changed cells with every other cell locked. The
+# shift session leaves the nets whose pins changed or moved unrouted, without parasitics in the function
+# session's extraction; the function session routes them anew in the global route and then routes the block
+# again from the guides (flow/eco_lib.tcl).
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 
@@ -30,13 +32,12 @@ report_stage ${name}_start
 utl::info FLW 6 "${name}_start worst hold slack: [format %.3f [worst_slack -min]]"
 
 record_start
-set_routing_layers -signal $signal_layers -clock $clock_layers
-dict for {layer adjustment} $groute_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental -allow_congestion
-
 if {$mode eq "func"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  dict for {layer adjustment} $groute_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental -allow_congestion
   repair_design
   repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100
 }
@@ -50,6 +51,11 @@ utl::info FLW 6 "${name}_repaired worst hold slack: [format %.3f [worst_slack -m
 place_changed [dict create]
 set touched [touched_nets $report_dir/${name}_moved.txt]
 check_clock_gates
-route_touched $touched $name $droute_iterations $antenna_rounds
+unroute $touched
+
+# The shift session leaves its touched nets unrouted, and the function session routes the block.
+if {$mode eq "func"} {
+  reroute $name $droute_iterations $antenna_rounds
+}
 
 write_stage $name
