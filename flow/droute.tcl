@@ -10,14 +10,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set arguments [list -droute_end_iter $droute_iterations -output_drc $report_dir/9_droute_drc.rpt -verbose 1]
 detailed_route {*}$arguments
 
-# antennas that the detailed wires break, one more route for each round of diodes
-if {[info exists ::env(ANTENNA_ROUNDS)]} {
-  set antenna_rounds $::env(ANTENNA_ROUNDS)
-}
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas $diode_cell -ratio_margin $antenna_margin
-  detailed_route {*}$arguments
-}
+# Antennas are repaired in the function session of the repair on the routed wires (flow/route_repair.tcl),
+# which routes the block again. A round of diodes here makes the router route the whole block again: route7's
+# first round placed 13,225 diodes on 1,905 nets and its route started again from 142,325 violations.
 check_antennas -report_file $report_dir/9_droute_antennas.txt
 
 write_stage 9_droute

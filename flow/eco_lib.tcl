@@ -251,6 +251,9 @@ proc reroute {name iterations antenna_rounds} {
   }
   utl::info FLW 48 "wires of $removed nets removed for the detailed route"
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${name}_congestion.rpt
+  # Diodes go in on the guides, ahead of the route, since each round after the route routes the whole block
+  # again. The SRAM inputs have their gate area from the global route stage.
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
   set arguments [list -droute_end_iter $iterations -output_drc $report_dir/${name}_drc.rpt -verbose 1]
   detailed_route {*}$arguments
   for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
