@@ -234,12 +234,14 @@ proc unroute {touched} {
   }
 }
 
-# Routes the block again from the incremental global route, with antenna rounds after. The global route
-# must have been started incrementally before the netlist changed, so that it routes the touched nets anew
-# and keeps every other net's guides. The detailed router, started in a new session, does not keep the wires
-# of untouched nets: with them in place it routed every net over them again (1,156,133 violations in its
-# first iteration on route6's database). So every signal wire goes, and the router routes the whole block
-# from the guides, as after the global route stage.
+# Routes the block again from the incremental global route, with antenna rounds after. The global route must
+# have been started incrementally before the netlist changed, so that it routes the touched nets anew and
+# keeps every other net's guides. The detailed router, started in a new session, does not keep the wires of
+# untouched nets: with them in place it routed every net over them again (1,156,133 violations in its first
+# iteration on route6's database). So every signal wire goes, and the router routes the whole block from the
+# guides, as after the global route stage. Each antenna round routes the whole block again too. Antenna
+# repair on the guides ahead of the route would save those routes, but the reroute of the diodes' nets in it
+# had not ended after ten minutes (route6's database, 13,088 diodes, with -allow_congestion).
 proc reroute {name iterations antenna_rounds} {
   global report_dir diode_cell antenna_margin
   set removed 0
@@ -251,9 +253,6 @@ proc reroute {name iterations antenna_rounds} {
   }
   utl::info FLW 48 "wires of $removed nets removed for the detailed route"
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${name}_congestion.rpt
-  # Diodes go in on the guides, ahead of the route, since each round after the route routes the whole block
-  # again. The SRAM inputs have their gate area from the global route stage.
-  repair_antennas $diode_cell -ratio_margin $antenna_margin
   set arguments [list -droute_end_iter $iterations -output_drc $report_dir/${name}_drc.rpt -verbose 1]
   detailed_route {*}$arguments
   for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {

@@ -54,8 +54,9 @@ check_clock_gates
 unroute $touched
 
 # The shift session leaves its touched nets unrouted, and the function session routes the block.
+# Each antenna round routes the whole block again, about 40 minutes at 12 threads, so the stage has one.
 if {$mode eq "func"} {
-  reroute $name $droute_iterations $antenna_rounds
+  reroute $name $droute_iterations 1
 }
 
 write_stage $name
