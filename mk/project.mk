@@ -1,7 +1,7 @@
-.PHONY: test model-test cases-check signoff-function signoff-early
+.PHONY: test model-test cases-check signoff-function signoff-early signoff-early-eco
 
 # the test command of the README, run by .ci/run
-test: model-test cases-check unit signoff-function ci signoff-early
+test: model-test cases-check unit signoff-function ci signoff-early signoff-early-eco
 
 model-test:
 	python3 model/test_model.py
@@ -17,3 +17,8 @@ signoff-function:
 
 signoff-early: $(B)/4_place.odb
 	signoff run signoff/yamba_acq.toml --early $(B)/4_place.odb
+
+# The ECO level has no RTL of its own, so its early run judges the synthesized netlist with the corrected
+# extraction rules of its corners, which eco-kit writes.
+signoff-early-eco: $(B)/1_synth.v eco-kit
+	signoff run signoff/yamba_acq_eco.toml --early $(B)/1_synth.v --out build/signoff/yamba_acq_eco.early
