@@ -54,9 +54,11 @@ check_clock_gates
 unroute $touched
 
 # The shift session leaves its touched nets unrouted, and the function session routes the block.
-# Each antenna round routes the whole block again, about 40 minutes at 12 threads, so the stage has one.
+# Each antenna round routes the whole block again, and in route7 the round's incremental global route left
+# the guides congested, so that the router stopped (DRT-0352) after 13,426 diodes on 1,893 nets. The stage
+# has no antenna round.
 if {$mode eq "func"} {
-  reroute $name $droute_iterations 1
+  reroute $name $droute_iterations 0
 }
 
 write_stage $name
