@@ -14,6 +14,7 @@ set eco_chain_setup_reserve 0.5
 # placement of new and resized cells, every other cell locked
 set eco_max_displacement {1000 400}
 
-# routing of the touched nets
+# routing of the block from the incremental global route (flow/eco_lib.tcl), with no antenna round, since a
+# round's incremental global route left the guides congested and stopped the router in route7 (DRT-0352)
 set eco_droute_iterations 64
-set eco_antenna_rounds 3
+set eco_antenna_rounds 0
