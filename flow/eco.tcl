@@ -72,13 +72,14 @@ foreach inst [$block getInsts] {
 utl::info FLW 41 "replaced [dict get $replaced delay] delay buffers by $eco_delay_buffer,\
   [dict get $replaced xor] xor and [dict get $replaced xnor] xnor gates by drive 2"
 
-# from here the corrected layer rc estimates the wires on the global routes
+# Repair reads the routed wires as extracted with the corrected rules, as the repair stage of the flow reads
+# its own extraction. Estimates on the global routes stopped the repair on route7's database with RSZ-0074
+# (a global route that reached 8 of a net's 9 pins). The incremental global route routes the changed nets.
 dict for {layer adjustment} $groute_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental -allow_congestion
-estimate_parasitics -global_routing
 report_stage eco_swapped
 utl::info FLW 6 "eco_swapped worst hold slack: [sta::format_time [sta::worst_slack_cmd min] 3]"
 
@@ -92,7 +93,6 @@ if {$eco_setup_repair} {
 set chained [hold_chains $eco_delay_buffer $eco_hold_margin $eco_chain_rounds $eco_chain_setup_reserve eco_hold]
 utl::info FLW 44 "$chained buffers in hold chains"
 
-estimate_parasitics -global_routing
 report_stage eco_repaired
 utl::info FLW 6 "eco_repaired worst hold slack: [sta::format_time [sta::worst_slack_cmd min] 3]"
 
