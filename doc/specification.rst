@@ -662,6 +662,8 @@ The 2 kB macro has its read data (``dout1``), ``clk1`` and ``addr1[1:0]`` on one
 
 In the middle row the capture unit lies between the west edge and the snapshot, whose port 0 controls face west. The scheduler and combiner lie in the wide gap between the two surfaces, which also holds the trunk end of the core clock, the two unit gates and the core reset synchronizer. The register file runs along the north edge, above the north row. The free height of the core beside the three rows is divided in the ratio 1.5, 3, 3 and 2 between the south strip, the L1 channel, the L5 channel and the north strip. The middle row is aligned at its top, so the L1 channel also gets the 30 um by which the snapshot is taller than the surfaces. Each arrangement is judged by its crossing-net counts, a global route trial and the congestion map before the clock tree is built.
 
+The standard cells take about 8% of the core area outside the macros, so the placer spreads them to a target density of 40% and every cell keeps one free site on each side, in global and detailed placement and in every later legalization. The free sites give the router room to reach the cells' met1 pins: route6, without them, ended its detailed route with two thirds of its 10,798 violations, nearly all met1 shorts, in one strip of 400 by 200 um of the L5 channel where the cells stood at a third of the area.
+
 Pins are placed on three edges, next to the logic that serves them: the sample bus on the west edge within the middle row's height, beside the capture unit, the AHB-Lite port and ``irq`` on the north edge along the register file, and the core clock, core reset and test ports on the south edge. The east edge has no pins. The list of pins by edge and layer is in the integration notes.
 
 Signals and clocks use met1 to met4, and no signal uses met5. The power grid has three levels.
@@ -779,7 +781,7 @@ Segment delays were measured on a repeated ``clkbuf_16`` segment at ``ss_100C_1v
      - 0.60
      - 4.97 and 1.87
 
-The tree builder's binary trees below the branch buffers are deeper and less even than the budget: a tree of 1,000 registers spread over a 2.8 mm channel has four to five levels of 0.35 to 0.6 ns and spreads its leaves over about 1 ns. The run records give the figures of each run. clk_smp and clk_ahb have no insertion limit of their own. Their port budgets are counted from the mean clock arrival at the port registers.
+The tree builder's binary trees below the branch buffers are deeper and less even than the budget: a tree of 1,000 registers spread over a 2.8 mm channel has four to five levels of 0.35 to 0.6 ns and spreads its leaves over about 1 ns. The run records give the figures of each run. clk_smp and clk_ahb have no insertion limit of their own. Their port budgets are counted from the mean clock arrival at the port registers. Each of them reaches its registers through up to two gates (the capture unit's record gate and its leaf gates on clk_smp, the request queue's entry gate and its leaf gates on clk_ahb). Every group of sinks on a net therefore takes a ``clkbuf_16`` level buffer beside the net's driver for each gate stage that it lacks, so that free registers, registers behind one gate and registers behind two all see two stages ahead of their own subtree. route6, without them, clocked the free registers 2.5 ns (clk_smp) and 1.7 ns (clk_ahb) ahead of the gated ones at ss.
 
 Idle power
 ~~~~~~~~~~

@@ -1,7 +1,7 @@
 route7: cell padding, balanced sample and fabric trees, repair on the routed wires
 ================================================================================
 
-route7 is built by ``make gds`` from the RTL of commit 52eb590 and the flow of commit FLOWCOMMIT, at the
+route7 is built by ``make gds`` from the RTL of commit 52eb590 and the flow of commit 4ccbaf5, at the
 pinned 12 threads. It keeps route6's outline, macro arrangement, density and global-route adjustments, and
 changes three things, each from a cause that route6 showed (runs/route6.rst).
 
@@ -141,3 +141,74 @@ guides are congested`` (log ``9_repair_antenna_failed.log``). The round's own in
 the guides over capacity. Since the stage writes its database only at its end, the route was lost, and the
 stage was run again without an antenna round (commit 4ccbaf5). The block is therefore routed without
 antenna diodes.
+
+The stage was run again without the antenna round. Its repair, placement and route repeated the figures
+above, and its route reached zero violations again. The final stage then read on the extracted wires:
+
+.. code-block:: text
+
+   [INFO FLW-0002] 6_final worst slack: clk_core -1.453, clk_smp 10.220, clk_ahb 2.021; tns -15.602
+   [INFO FLW-0006] 6_final worst hold slack: 0.095
+
+The repair had met setup on the first route's wires (+0.083 ns). On the second route, the twelve worst paths
+all pass one net of the L1 butterfly, driven by the repair buffer ``wire4367`` (a ``clkbuf_1``) with 0.316 pF
+and a slew of 5.7 ns at ss, from ``u_corr_l1.u_fft.u_butterfly.redundant_re_4[20]_reg`` to the
+``window_re_5`` registers. The second route took that net a longer way than the first. No repair runs after
+the second route: a third route of the whole block could move other nets in the same way, and a change on
+the routed database that does not route the block again is not available with this router (see above).
+
+Sign-off
+--------
+
+``signoff run signoff/yamba_acq.toml -j 4 --record`` on the final database and GDS, in both modes at ss, tt
+and ff:
+
+.. code-block:: text
+
+   SIGNOFF FAIL yamba_acq (not signed off): 14 passed; failed: gatesim, equiv, rtl, structure, crossings,
+     routing, power, ir, drc, lvs, parasitics, record; open: antenna, slack, clocks, electrical
+   figures: ... cell_area_um2=3.8677e+05 wire_length_um=5.6811e+06 power_mw=84.114 period_ns=12.218
+     setup_slack_ns=-2.1336 hold_slack_ns=0.08688 ... die_aspect_ratio=1.3943
+
+The twelve failed checks failed only on signoff/pending, which still held route6's rows for them: each says
+``nothing fails under the pending row ...: remove the row``, and every other item of them passed (gatesim 24
+of 24, LVS, DRC, routing markers, IR, power 84.1 mW, parasitics, crossings, equivalence). Those rows were
+then removed; the whole run was not repeated. Against route6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route6
+     - route7
+   * - routing markers, DRC, LVS
+     - about 9,880, about 1,790, 306 shorts
+     - pass, pass, pass
+   * - antenna
+     - 1,850 nets
+     - 1,893 nets (no diodes)
+   * - setup at ss
+     - -2.147 ns, 72 endpoints
+     - -2.134 ns, 28 endpoints, TNS -26.24 ns
+   * - hold, recovery, removal
+     - hold -2.954 ns, removal -0.637 ns
+     - pass in both modes at every corner (worst hold +0.087 ns)
+   * - port-register skew at ss
+     - clk_smp 2.455, clk_ahb 1.692, clk_core 0.608 ns
+     - clk_smp 1.094 ns, clk_ahb pass, clk_core 1.537 ns
+   * - clock-pin slew at tt
+     - 266 ps on 19 pins
+     - 212 ps on 1 pin
+   * - slew and capacitance at ss
+     - 2,745 and 421 pins
+     - 1,374 and 216 pins
+
+Own scripts
+-----------
+
+``make own-checks`` with ``6_final.spef`` for every corner:
+
+.. code-block:: text
+
+   FAIL func ss_100C_1v60: clk_core insertion 6.446 ns at u_sched.det1_lag[7]_reg/CLK over 3.5 ns
+   FAIL func ss_100C_1v60: clk_core skew 2.976 ns over 0.6 ns
