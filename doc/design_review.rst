@@ -121,12 +121,12 @@ The plan of YAMBA-ACQ was reviewed against the requirements before design work b
      - With the correlator leaves at about 3 ns, a scheduler or combiner register near the trunk end arrived at about 1.6 ns and an ungated synchronizer at about 1.1 ns, a skew of 1.4 to 1.9 ns against 0.6 ns, on paths that link these groups (commands, snapshot arbitration, the request queue's read side, the synchronized resets).
      - serious
      - The near units' branch gets a buffer in the stage of the unit gates and one more beside its register buffer, the leaf gates of every branch take their clock one level above the registers, and the SRAM clock pins join the leaf level of their branch.
-     - The clock script at ss on every clk_core sink, and hold in shift mode (runs/route6.rst).
+     - The clock script at ss on every clk_core sink, and hold in shift mode (runs/route6.rst, runs/route7.rst: hold passes in both modes, the skew of 2.976 ns at ss is still a miss).
    * - O3
      - The farthest sink lies 3.45 mm from the pin. At the 0.88 ns/mm of the plan's trunk budget the insertion is 3.8 ns before derate, against 3.5 ns.
      - serious
      - Segment budgets come from a measured ``clkbuf_16`` segment at ss with the derate (runs/clock_segment.rst): the trunk is one segment from the root buffer to the gates, and each gate drives its branch buffers beside it.
-     - The clock script at ss on the routed layout (runs/route6.rst).
+     - The clock script at ss on the routed layout (runs/route6.rst, runs/route7.rst: 6.446 ns, still a miss).
    * - O4
      - The first layout had the unit gates and measured 6.27 mW at idle against the 5.42 mW allowed. Removing its delay-buffer chain was estimated to save well under 1 mW.
      - serious

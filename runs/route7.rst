@@ -212,3 +212,36 @@ Own scripts
 
    FAIL func ss_100C_1v60: clk_core insertion 6.446 ns at u_sched.det1_lag[7]_reg/CLK over 3.5 ns
    FAIL func ss_100C_1v60: clk_core skew 2.976 ns over 0.6 ns
+
+Late kit ECO on route7
+----------------------
+
+``make eco`` started from route7's final database and extraction. Its first run stopped in the repair with
+``RSZ-0074`` (a global route that reached 8 of net425's 9 pins), since it estimated wires on the global
+routes; the ECO now repairs on its own extraction with the corrected rules (commit d60ffcb). The second run:
+
+.. code-block:: text
+
+   [INFO FLW-0002] 0_signed worst slack: clk_core -1.453, clk_smp 10.220, clk_ahb 2.021; tns -15.602
+   [INFO FLW-0002] 0_corrected worst slack: clk_core -2.335, clk_smp 9.336, clk_ahb 1.986; tns -36.288
+   [INFO FLW-0041] replaced 1183 delay buffers by sky130_fd_sc_hd__buf_1, 1305 xor and 364 xnor gates by drive 2
+   [INFO FLW-0002] eco_swapped worst slack: clk_core -2.315, clk_smp 9.331, clk_ahb 3.984; tns -37.040
+   [INFO FLW-0006] eco_swapped worst hold slack: -1.516
+   [INFO FLW-0002] eco_repaired worst slack: clk_core 0.016, clk_smp 10.252, clk_ahb 3.984; tns 0.000
+   [INFO FLW-0006] eco_repaired worst hold slack: 0.050
+   [INFO FLW-0042] 2149 cells added, 3131 resized, 1517 moved and 0 removed; 9151 nets touched
+
+Its route of the whole block from the guides was still running (493 violations after its eighth iteration)
+when this record was landed, so the ECO's final database, banned count and sign-off are not in it.
+
+The other own scripts:
+
+.. code-block:: text
+
+   FOUR STATE PASS
+   SCAN SHIFT PASS
+   CLOCK TREE FAIL
+   POWER idle 4.2746 mW in standard cells, 6.7238 mW in all, 2.4492 mW in macros
+   POWER workload 35.5412 mW in standard cells, 56.0660 mW in all, 20.5248 mW in macros
+   IDLE POWER PASS: 12.0 %
+   UTILIZATION PASS: 46.0 %

@@ -4,57 +4,60 @@ YAMBA-ACQ is the dual-band L1/L5 GNSS acquisition engine of an industrial receiv
 
 ![routed block with fill, run route6](runs/yamba_acq_routed.png)
 
-**Status: not signed off.** The RTL was frozen at commit dc53b58 and changed once after freeze, at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables. The idle power breakdown of the first layout (runs/idle_power_route5.rst) is its reason, and the design review row O4 its record. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5). The second full pass is route6 (flow of commit 6736894), taken to GDS with a detailed route stopped after five iterations and through one whole `signoff run` (SIGNOFF FAIL, 14 checks passed). Its record is runs/route6.rst.
+**Status: not signed off.** The RTL was frozen at commit dc53b58 and changed once after freeze, at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables. The idle power breakdown of the first layout (runs/idle_power_route5.rst) is its reason, and the design review row O4 its record. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5). route6 (runs/route6.rst) was the first layout of the new outline, with a detailed route stopped at five iterations. The current layout is route7 (runs/route7.rst, flow of commit 4ccbaf5): every cell keeps a free site on each side, the sample and fabric trees are balanced by gate stages, and a repair stage on the routed wires fixes hold in shift mode and design rules, setup and hold in function mode before a second route of the whole block. Its detailed route is clean (zero router violations), and it is routed without antenna diodes. `signoff run` on it gives SIGNOFF FAIL: routing, DRC, LVS, IR, hold, recovery and removal pass, and setup (-2.134 ns at ss on 28 endpoints), antenna (1,893 nets), clocks (clk_core tree and port-register skew) and electrical (slew at ss) stay open, each with its row in signoff/pending and the open items below.
 
-Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over the core, as the floorplan tool and sign-off count it. At 46% the RTL of commit 52eb590 (277,235 um2 of cells and 2,385,755 um2 of macros) gives a core of 2,846.94 by 2,034.56 um and a die of 2,867.18 by 2,056.32 um (5.896 mm2, aspect 1.394), run route6.
+Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over the core, as the floorplan tool and sign-off count it. At 46% the RTL of commit 52eb590 (277,235 um2 of cells and 2,385,755 um2 of macros) gives a core of 2,846.94 by 2,034.56 um and a die of 2,867.18 by 2,056.32 um (5.896 mm2, aspect 1.394).
 
 ## Targets
 
-Figures come from the run named, at the commit that runs/runs.csv gives. route6's sign-off figures are from `signoff run` on a layout whose detailed route stopped at five iterations with 10,798 router violations, so they rest on opens, shorts and detours. Every path through an SRAM rests on its typical-only model, so those slacks are estimates.
+Figures come from the run named, at the commit that runs/runs.csv gives; sign-off figures are from `signoff run --record` on route7 (runs/signoff.csv). Every path through an SRAM rests on its typical-only model, so those slacks are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Starting utilization | 46% of cells and macros over the core | 46.0% | route6, `make utilization` |
-| Die area and aspect | 5.76 to 6.00 mm2, 1.35 to 1.45 | 5.896 mm2, 1.394 (signoff goals pass) | route6 |
-| Global route | no overflow | 9 gcells of capacity 0 over the north row's write-face pins, none other (usage 29.4%) | route6, 8_groute |
-| Core clock period at ss, with OCV and uncertainty | 12.218 ns | setup -2.147 ns (72 of 9,546 endpoints; missed) | route6, signoff slack |
-| Hold at ss, tt and ff | 0 ns | -2.954 ns; -1.148 ns at ss in function mode on 138 endpoints (missed) | route6, signoff slack |
-| Removal and recovery | 0 ns | removal -0.637 ns on the sample reset into the capture unit (missed) | route6, signoff slack |
-| Port budgets, uncertainties, derates in the SDC | locked limits | met (sdc, constrained, exceptions pass) | route6, signoff |
-| Crossings | listed schemes | pass on the renamed copy | route6, signoff crossings |
-| clk_core insertion delay | 3.5 ns | 6.076 ns at ss, routed (missed) | route6, `make clock_tree` |
-| clk_core skew, SRAM clock pins included | 0.6 ns | 3.488 ns at ss, routed (missed) | route6, `make clock_tree` |
-| Clock-pin slew at tt | 150 ps | 266 ps, 19 of 4,510 pins over (missed) | route6, signoff clocks |
-| Idle standard-cell power | 15% of full load | 11.8% (4.105 of 34.907 mW, extracted) | route6, `make idle_power` |
-| Static IR drop | 3% per rail | pass on the renamed copy | route6, signoff ir |
-| Routing, DRC, LVS, antenna | clean | about 9,880 router markers, about 1,790 DRC results, 306 shorts, 1,850 antenna nets (missed) | route6, signoff |
-| One L1 Doppler bin | 12,500 cycles | 11,955 (bench_bin_cycles) | route6, signoff bench |
-| Six-bin search | 95,000 cycles | 78,508 (bench_search_cycles) | route6, signoff bench |
-| Size | about 38,000 cells | 36,812 after synthesis at FFT_WIDTH 14 | route6, signoff size |
+| Starting utilization | 46% of cells and macros over the core | 46.0% | route7, `make utilization` |
+| Die area and aspect | 5.76 to 6.00 mm2, 1.35 to 1.45 | 5.896 mm2, 1.394 (signoff goals) | route7 |
+| Global route | no overflow | 2 gcells of capacity 0 over the north row's write-face pins, none other (usage 27.9%) | route7, 8_groute |
+| Detailed route, DRC, LVS | clean | 0 router violations; routing, drc and lvs items pass | route7, signoff |
+| Core clock period at ss, with OCV and uncertainty | 12.218 ns | setup -2.134 ns on 28 of 9,546 endpoints (missed) | route7, signoff slack |
+| Hold, recovery and removal, both modes, ss, tt and ff | 0 ns | pass | route7, signoff slack |
+| Port budgets, uncertainties, derates in the SDC | locked limits | pass (sdc, constrained, exceptions) | route7, signoff |
+| Crossings | listed schemes | pass | route7, signoff crossings |
+| clk_core insertion delay | 3.5 ns | 6.446 ns at ss, routed (missed) | route7, `make clock_tree` |
+| clk_core skew, SRAM clock pins included | 0.6 ns | 2.976 ns at ss, routed (missed) | route7, `make clock_tree` |
+| Clock-pin slew at tt | 150 ps | 212 ps on 1 of 4,510 pins (missed) | route7, signoff clocks |
+| Port-register skew | 3% of the period or 500 ps | clk_smp 1.094 ns, clk_core 1.537 ns at ss (missed); clk_ahb passes | route7, signoff clocks |
+| Slew and capacitance | Liberty and SDC limits | 1,374 pins over slew and 216 over capacitance at ss (missed) | route7, signoff electrical |
+| Antenna | clean | 1,893 nets (missed; routed without diodes) | route7, signoff antenna |
+| Idle standard-cell power | 15% of full load | 12.0% (4.275 of 35.541 mW, extracted) | route7, `make idle_power` |
+| Static IR drop | 3% per rail | pass | route7, signoff ir |
+| One L1 Doppler bin | 12,500 cycles | 11,955 (bench_bin_cycles) | route7, signoff bench |
+| Six-bin search | 95,000 cycles | 78,508 (bench_search_cycles) | route7, signoff bench |
+| Size | about 38,000 cells | 36,812 after synthesis at FFT_WIDTH 14 | route7, signoff size |
 
 ## Verification
 
 | Check | Result |
 |---|---|
-| Testbench, twelve runs (tb/) | all pass (route6, signoff bench) |
-| Coverage | 98.9% of lines, 98.1% of branches (route6, signoff coverage, also in CI) |
-| Mutants | 29 of 30, and 20 of 20 in control logic, caught (route6, signoff mutants) |
-| Gate-level runs of the bench | 24 of 24 on the synthesized and final netlists of route6, with the clashing nets renamed |
-| Equivalence, RTL match, structure | pass on route6's final netlist with the clashing nets renamed |
+| Testbench, twelve runs (tb/) | all pass (route7, signoff bench) |
+| Coverage | 98.9% of lines, 98.1% of branches (route7, signoff coverage, also in CI) |
+| Mutants | 29 of 30, and 20 of 20 in control logic, caught (route7, signoff mutants) |
+| Gate-level runs of the bench | 24 of 24 on the synthesized and final netlists of route7 (signoff gatesim) |
+| Equivalence, RTL match, structure | all items pass on route7's final netlist |
 | Unit benches (tests/unit) | butterfly and transform bit-exact against the model at FFT_WIDTH 14, 15 and 16 |
-| Scan shift through all eight chains | passes on route6 (chains of 563 and 564 flops), `make scan_shift` |
-| Four-state simulation | passes on the RTL, the synthesized and route6's final netlist |
+| Scan shift through all eight chains | passes on route7 (chains of 563 and 564 flops), `make scan_shift` |
+| Four-state simulation | passes on the RTL, the synthesized and route7's final netlist |
+
+In route7's whole run (runs/signoff.csv, `signoff run signoff/yamba_acq.toml -j 4 --record`) the checks gatesim, equiv, rtl, structure, crossings, routing, power, ir, drc, lvs, parasitics and record read FAIL only because signoff/pending still held route6's rows for them: each says that nothing fails under its row, and every other item of these checks passed. The rows were then taken out, and the whole run was not repeated. The real misses are the open checks antenna, slack, clocks and electrical, each with its pending row.
 
 One mutant survives: a read-pointer synchronizer stage of the request queue without its reset. A fabric reset of legal length flushes it from the already reset core side, so no legal test has shown it, although the bench checks the queue status back to back after every fabric reset.
 
 ## Open items
 
-- Detailed route. route6's route fell from 76,874 to 10,798 violations in five iterations, nearly all met1 shorts, and was stopped there (`DROUTE_ITERATIONS=4 ANTENNA_ROUNDS=0`), so routing, DRC, LVS, antenna, parasitics, electrical and much of slack fail. A make of the committed settings (64 iterations, three antenna rounds) does not repeat it. The global-route adjustment of met1 (0.1 in this run) is the suspected cause, since met1 carries a third of the wire; raising it is the next run's first item.
-- Net names. The final netlist of route6 names 144 nets like cells (from the clock-tree and scan-enable tree scripts), so gatesim, equiv, rtl, structure, crossings, power and IR stopped in the whole run. Both scripts now name those nets apart, which has not been run through the flow. On a copy of route6 with the nets renamed, all seven pass (gatesim 24 of 24, power 84.0 mW).
-- Global route. Nine gcells of capacity 0 over the top edge of the north row overflow by one each, where the L5 macros' write-face pins are reached. The stage lets up to 20 such gcells through and stops on any other overflow. Their cause is not found: taking away the met1 and met2 keep-outs over the macros did not remove them.
-- Clock tree. clk_core insertion is 6.1 ns and skew 3.5 ns at ss on the routed wires (5.0 and 1.9 ns on placement parasitics), against 3.5 and 0.6 ns, and port-register skew fails on all three clocks. Three tree structures were tried (runs/route6.rst); the tree builder's binary trees below the branch buffers are deeper and less even than the budget of the specification.
-- Timing repair. Hold is repaired after the tree in both modes; the hold repair on global-route parasitics did not progress, and no repair or ECO stage runs on the routed database yet.
-- The late kit update: the banned-cell list, the corrected extraction deck and the banned-instance count are committed with their self-tests (runs/eco_scripts.rst), and so are the ECO stage (`make eco`) and signoff/yamba_acq_eco.toml. The stage ran only on route5's dirty database, where the banned count fell from 2,547 to 0 and timing got worse (-11.462 ns setup after extraction with the corrected rules). It has not run on route6, and the hand-off views of both levels and release 1.0 are not built.
+- Setup and electrical rules. The repair stage on the routed wires met setup (+0.083 ns) and the design rules on the first route's extraction, and then routes the whole block again, because a detailed route in a new session does not keep the wires of untouched nets (runs/route7.rst). The second route lengthened some nets: one net of the L1 butterfly, driven by the repair buffer `wire4367`, sets setup at -2.134 ns at ss on 28 endpoints, and 1,374 pins break the slew limit at ss. No repair follows the second route. A repair that changes the routed database without routing the whole block again is the next item; the router used here gave no such route (1,156,133 violations when it kept the other nets' wires).
+- Antenna. The block is routed without diodes (1,893 nets). A round of diodes after the route makes the router route the whole block again, and in route7 that round's incremental global route left the guides congested, so the router stopped (DRT-0352). Repair on the guides ahead of the route did not end within ten minutes. Three attempts, each recorded in runs/route7.rst; the cause of the slow reroute of the diodes' nets is not found.
+- Clock tree. clk_core misses its insertion and skew limits (6.446 ns and 2.976 ns at ss on the routed wires), port-register skew fails on clk_smp (1.094 ns, route6 2.455 ns) and clk_core (1.537 ns), and one clock pin sees 212 ps at tt. Four tree structures were tried (runs/route6.rst and runs/route7.rst); the tree builder's binary trees below the branch buffers are deeper and less even than the budget of the specification.
+- Global route. Two gcells of capacity 0 over the top edge of the north row overflow by one each, where the L5 macros' write-face pins are reached (route6: nine). The stage lets up to 20 such gcells through. Their cause is not found: removing the keep-outs did not change them, and a reduced experiment that moved the row by -5 to +0.5 um did not either.
+- The late kit update: the banned-cell list, the corrected extraction deck and the banned-instance count are committed with their self-tests (runs/eco_scripts.rst), and so are the ECO stage (`make eco`), signoff/yamba_acq_eco.toml and the ECO level's early run in CI. `make eco` was started on route7's final database: it replaced 1,183 delay buffers by `buf_1` and 1,305 xor and 364 xnor gates by drive 2; on the corrected extraction setup went from -1.453 ns (route7's own extraction) to -2.335 ns, and after the swap and repair with permitted cells to +0.016 ns with hold at +0.050 ns, before its route of the whole block (runs/route7.rst). Its route had not ended when this was landed, so the ECO database, its banned count, its sign-off, the hand-off views of both levels and release 1.0 are not there.
 - The locked limits give a planned size of 76,000 cells, twice the requirements' estimate. The locked file can't be mended here, so signoff/pending lists it and the project holds itself to 38,000.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
 
