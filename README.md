@@ -2,7 +2,7 @@
 
 YAMBA-ACQ is the dual-band L1/L5 GNSS acquisition engine of an industrial receiver: one flat block, `yamba_acq`, on sky130hd at 81.84 MHz, with two 1,024-point FFT correlators, nine SRAM macros and an AHB-Lite register file. It records a 1 ms L1 snapshot, searches it for one satellite at a time over up to eight Doppler bins, and confirms each detection with a 0.1 ms L5 window searched at ten times the code resolution. It is built at `FFT_WIDTH` 14, which gives 36,821 cells by the flow's synthesis count and 36,812 by sign-off's size check (RTL of commit 52eb590).
 
-![routed block with fill, run route6](runs/yamba_acq_routed.png)
+![routed block with fill, run route7](runs/yamba_acq_routed.png)
 
 **Status: not signed off.** The RTL was frozen at commit dc53b58 and changed once after freeze, at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables. The idle power breakdown of the first layout (runs/idle_power_route5.rst) is its reason, and the design review row O4 its record. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5). route6 (runs/route6.rst) was the first layout of the new outline, with a detailed route stopped at five iterations. The current layout is route7 (runs/route7.rst, flow of commit 4ccbaf5): every cell keeps a free site on each side, the sample and fabric trees are balanced by gate stages, and a repair stage on the routed wires fixes hold in shift mode and design rules, setup and hold in function mode before a second route of the whole block. Its detailed route is clean (zero router violations), and it is routed without antenna diodes. `signoff run` on it gives SIGNOFF FAIL: routing, DRC, LVS, IR, hold, recovery and removal pass, and setup (-2.134 ns at ss on 28 endpoints), antenna (1,893 nets), clocks (clk_core tree and port-register skew) and electrical (slew at ss) stay open, each with its row in signoff/pending and the open items below.
 
