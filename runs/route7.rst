@@ -231,8 +231,19 @@ routes; the ECO now repairs on its own extraction with the corrected rules (comm
    [INFO FLW-0006] eco_repaired worst hold slack: 0.050
    [INFO FLW-0042] 2149 cells added, 3131 resized, 1517 moved and 0 removed; 9151 nets touched
 
-Its route of the whole block from the guides was still running (493 violations after its eighth iteration)
-when this record was landed, so the ECO's final database, banned count and sign-off are not in it.
+Its route of the whole block from the guides ended after 25 iterations with 12 violations, and the ECO's
+final stage then read, on the corrected extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0002] 6_final worst slack: clk_core -8.901, clk_smp 8.299, clk_ahb 3.967; tns -1044.943
+   [INFO FLW-0006] 6_final worst hold slack: -0.134
+   BANNED COUNT PASS: no banned instance among 411245 in build/yamba_acq_eco/6_final.odb
+
+The banned count is zero, but the route of the whole block undid the repair (+0.016 ns before it): the
+worst paths now run between units far apart (``u_corr_l5.u_nco.products_odd_1[16]_reg`` to
+``u_corr_l1.u_fft.u_butterfly.redundant_im_4[46]_reg``, -8.901 ns), which the ECO changed nowhere near. Their
+cause was not examined. No sign-off of the ECO level ran, and no hand-off view of either level was built.
 
 The other own scripts:
 

@@ -57,7 +57,7 @@ One mutant survives: a read-pointer synchronizer stage of the request queue with
 - Antenna. The block is routed without diodes (1,893 nets). A round of diodes after the route makes the router route the whole block again, and in route7 that round's incremental global route left the guides congested, so the router stopped (DRT-0352). Repair on the guides ahead of the route did not end within ten minutes. Three attempts, each recorded in runs/route7.rst; the cause of the slow reroute of the diodes' nets is not found.
 - Clock tree. clk_core misses its insertion and skew limits (6.446 ns and 2.976 ns at ss on the routed wires), port-register skew fails on clk_smp (1.094 ns, route6 2.455 ns) and clk_core (1.537 ns), and one clock pin sees 212 ps at tt. Four tree structures were tried (runs/route6.rst and runs/route7.rst); the tree builder's binary trees below the branch buffers are deeper and less even than the budget of the specification.
 - Global route. Two gcells of capacity 0 over the top edge of the north row overflow by one each, where the L5 macros' write-face pins are reached (route6: nine). The stage lets up to 20 such gcells through. Their cause is not found: removing the keep-outs did not change them, and a reduced experiment that moved the row by -5 to +0.5 um did not either.
-- The late kit update: the banned-cell list, the corrected extraction deck and the banned-instance count are committed with their self-tests (runs/eco_scripts.rst), and so are the ECO stage (`make eco`), signoff/yamba_acq_eco.toml and the ECO level's early run in CI. `make eco` was started on route7's final database: it replaced 1,183 delay buffers by `buf_1` and 1,305 xor and 364 xnor gates by drive 2; on the corrected extraction setup went from -1.453 ns (route7's own extraction) to -2.335 ns, and after the swap and repair with permitted cells to +0.016 ns with hold at +0.050 ns, before its route of the whole block (runs/route7.rst). Its route had not ended when this was landed, so the ECO database, its banned count, its sign-off, the hand-off views of both levels and release 1.0 are not there.
+- The late kit update: the banned-cell list, the corrected extraction deck and the banned-instance count are committed with their self-tests (runs/eco_scripts.rst), and so are the ECO stage (`make eco`), signoff/yamba_acq_eco.toml and the ECO level's early run in CI. `make eco` was started on route7's final database: it replaced 1,183 delay buffers by `buf_1` and 1,305 xor and 364 xnor gates by drive 2; on the corrected extraction setup went from -1.453 ns (route7's own extraction) to -2.335 ns, and after the swap and repair with permitted cells to +0.016 ns with hold at +0.050 ns, before its route of the whole block. That route ended with 12 router violations, the banned count of the ECO database is zero (`make eco-banned-count`), and timing on the corrected extraction fell to -8.901 ns setup (TNS -1,045 ns) and -0.134 ns hold, on paths between units far apart whose cause was not examined (runs/route7.rst). No sign-off of the ECO level ran, and the hand-off views of both levels and release 1.0 were not built.
 - The locked limits give a planned size of 76,000 cells, twice the requirements' estimate. The locked file can't be mended here, so signoff/pending lists it and the project holds itself to 38,000.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
 
