@@ -12,4 +12,4 @@ route6,6736894,global route and repair,-0.161,-0.161,-0.900,106,,
 route6,6736894,GDS and whole sign-off (detailed route stopped),-2.147,-66.140,-2.954,106,1790,379868
 route7,9f0f855,global route and repair (cell padding),0.056,0.000,-0.965,33,,
 route7,4ccbaf5,repair on routed wires and second route,-1.453,-15.602,0.095,33,0,
-route7-eco,d60ffcb,late kit ECO (route of the whole block),-8.901,-1044.943,-0.134,,12,
+route7-eco,d60ffcb,late kit ECO (route of the whole block; 12 router violations),-8.901,-1044.943,-0.134,,,
