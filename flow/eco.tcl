@@ -45,8 +45,7 @@ report_stage 0_signed
 utl::info FLW 6 "0_signed worst hold slack: [sta::format_time [sta::worst_slack_cmd min] 3]"
 
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $kit_eco/rcx_patterns.rules
-write_spef $build_dir/0_corrected.spef
+extract_spef $kit_eco/rcx_patterns.rules $build_dir/0_corrected.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/0_corrected.spef
 }
@@ -84,7 +83,7 @@ report_stage eco_swapped
 utl::info FLW 6 "eco_swapped worst hold slack: [sta::format_time [sta::worst_slack_cmd min] 3]"
 
 # repair with the permitted cells
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 if {$eco_setup_repair} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns
@@ -108,7 +107,7 @@ set touched [touched_nets $report_dir/eco_moved.txt]
 check_clock_gates
 
 unroute $touched
-reroute eco $eco_droute_iterations $eco_antenna_rounds
+reroute eco $eco_droute_iterations $eco_antenna_rounds $eco_keep_wires
 
 filler_placement $fill_cells
 check_placement

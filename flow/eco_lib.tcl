@@ -234,29 +234,150 @@ proc unroute {touched} {
   }
 }
 
-# Routes the block again from the incremental global route, with antenna rounds after. The global route must
-# have been started incrementally before the netlist changed, so that it routes the touched nets anew and
-# keeps every other net's guides. The detailed router, started in a new session, does not keep the wires of
-# untouched nets: with them in place it routed every net over them again (1,156,133 violations in its first
-# iteration on route6's database). So every signal wire goes, and the router routes the whole block from the
-# guides, as after the global route stage. Each antenna round routes the whole block again too. Antenna
-# repair on the guides ahead of the route would save those routes, but the reroute of the diodes' nets in it
-# had not ended after ten minutes (route6's database, 13,088 diodes, with -allow_congestion).
-proc reroute {name iterations antenna_rounds} {
-  global report_dir diode_cell antenna_margin
-  set removed 0
-  foreach net [[ord::get_db_block] getNets] {
+# Extracts the routed wires and writes the SPEF, and leaves every wire as the router wrote it. The extractor
+# orders each net's wire from its driver (odb's orderWires), into paths that pass several vias and branch at
+# junctions, and drops the router's patches. The router reads such a path with the layer of its first via
+# for every later via, and so puts segments on the wrong layer: read back in route7's repair stage, 41,201 of
+# 41,318 nets were misread and its first iteration found 273,727 violations before 30% of the block. Each
+# wire is therefore copied before the extraction and put back after it.
+proc extract_spef {rules spef} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      lappend saved $net $copy
+    }
+  }
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach {net copy} $saved {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append $copy
+    odb::dbWire_destroy $copy
+  }
+  utl::info FLW 50 "[expr {[llength $saved] / 2}] wires kept as routed through the extraction"
+}
+
+# The router reads a net's standing wire path by path, and ends a path at a turn only where the next point
+# has no wire extension; a turn into a point with an extension gives it a diagonal segment, and the route
+# stops with DRT-1010 (64 such nets in route7's repair stage, on nets that the repair did not touch). This
+# procedure reads each wire as the router does and returns the nets that would get a diagonal segment, so
+# that their wires can go and the router routes them anew. Opcodes of odb's wire decoder: 0 to 3 start a
+# path, 4 a point, 5 a point with an extension, 6 and 7 a via, 12 the end.
+proc misread_wires {} {
+  set misread [dict create]
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set op [$decoder next]
+    set orthogonal 0
+    lassign {-1 -1 -1 -1 -1 -1} bx by ex ey nx ny
+    while {$op != 12 && ![dict exists $misread [$net getName]]} {
+      if {$orthogonal} {
+        set has_begin 1
+        set bx $ex
+        set by $ey
+      } else {
+        set has_begin 0
+        set bx -1
+        set by -1
+      }
+      set has_end 0
+      set orthogonal 0
+      set ex -1
+      set ey -1
+      set end_path 0
+      while {!$end_path} {
+        if {$op == 4 || $op == 5} {
+          lassign [$decoder getPoint] x y
+          if {!$has_begin} {
+            set bx $x
+            set by $y
+            set has_begin 1
+          } else {
+            set ex $x
+            set ey $y
+            set has_end 1
+          }
+        } elseif {($op == 6 || $op == 7) && !$has_begin} {
+          set bx $nx
+          set by $ny
+          set has_begin 1
+        }
+        set op [$decoder next]
+        if {$op == 4 && $has_end} {
+          lassign [$decoder getPoint] x y
+          set orthogonal [expr {($bx == $ex) != ($ex == $x)}]
+        }
+        if {$op <= 3 || $op == 6 || $op == 7 || $op == 12 || $orthogonal} {
+          if {$has_end} {
+            set nx $ex
+            set ny $ey
+          } else {
+            set nx $bx
+            set ny $by
+          }
+          set end_path 1
+        }
+      }
+      if {$has_end && $bx != $ex && $by != $ey} {
+        dict set misread [$net getName] $net
+      }
+    }
+  }
+  return $misread
+}
+
+# Routes the changed nets again from the incremental global route, with antenna rounds after. The global route
+# must have been started incrementally before the netlist changed, so that it routes the touched nets anew and
+# keeps every other net's guides. With keep set, every other net keeps its detailed wires: the router reads
+# them as its initial routing, leaves them alone in its first three iterations, which route only the nets
+# without wires, and touches them afterwards only near a violation. Without keep, every signal wire goes and
+# the router routes the whole block from the guides, as after the global route stage (route7's repair stage;
+# its second route lengthened nets that the repair had sized for the first one). Each antenna round routes
+# the diodes' nets again.
+proc reroute {name iterations antenna_rounds {keep 0}} {
+  global report_dir build_dir diode_cell antenna_margin
+  set removed 0
+  set unrouted 0
+  if {$keep} {
+    set misread [misread_wires]
+    dict for {net_name net} $misread {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 49 "wires of [dict size $misread] nets removed, which the router would misread (DRT-1010)"
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    } elseif {!$keep} {
       odb::dbWire_destroy [$net getWire]
       incr removed
     }
   }
-  utl::info FLW 48 "wires of $removed nets removed for the detailed route"
+  utl::info FLW 48 "wires of $removed nets removed for the detailed route; $unrouted nets without wires"
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${name}_congestion.rpt
   set arguments [list -droute_end_iter $iterations -output_drc $report_dir/${name}_drc.rpt -verbose 1]
   detailed_route {*}$arguments
+  # A round of diodes after the route routes their nets again in the same session. The router keeps the
+  # nets that it read with wires, and routes the others anew: the changed nets of the repair and the diodes'
+  # nets. The route is saved ahead of it, since a router that stops loses the session's work.
   for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    if {$round == 0} {
+      write_db $build_dir/${name}_routed.odb
+    }
+    repair_antennas $diode_cell -ratio_margin $antenna_margin -allow_congestion
     detailed_route {*}$arguments
   }
   check_antennas -report_file $report_dir/${name}_antennas.txt

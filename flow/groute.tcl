@@ -57,7 +57,7 @@ if {$trial} {
 # minutes the repair had placed 4 of them for 397 endpoints.
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement {500 100}
 check_placement
@@ -83,10 +83,23 @@ foreach lef $sram_lef {
   close $channel
 }
 
-# antennas on the guides, repaired after detailed routing
-# A repair here placed 10,685 diodes on 5,035 nets, and their incremental route had not ended after 25
-# minutes (route6), looping on the capacity-0 pin gcells like the timing repair.
+# Antennas are repaired on the guides, ahead of the detailed route, since each repair after it routes the
+# diodes' nets again. The repair breaks a long wire on met1 to met3 by a jumper to the layer above it, and
+# puts diodes at the gates that remain. On route7's global route, five rounds took 162 s and left 149 of
+# 2,014 nets, with 28,084 diodes, since most of the nets ran 0.5 to 2.25 mm from a repair buffer; the design
+# repair now buffers such nets (max_wire_length). route6's repair here had looped on its nine capacity-0 pin
+# gcells for 25 minutes; route7 has two. Timing is repaired again after it, since the diodes load the nets.
+check_antennas -report_file $report_dir/8_groute_antennas_before.txt
+repair_antennas $diode_cell -iterations $groute_antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 check_antennas -report_file $report_dir/8_groute_antennas.txt
+estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -repair_tns 100
+detailed_placement -max_displacement {500 100}
+check_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/8_groute_final_congestion.rpt
+check_overflow 8_groute_final 1
 
 estimate_parasitics -global_routing
 report_stage 8_groute

@@ -23,8 +23,7 @@ set_dont_use $dont_use
 placement_padding
 
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$name.spef
+extract_spef $platform_dir/rcx_patterns.rules $build_dir/$name.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/$name.spef
 }
@@ -38,7 +37,7 @@ if {$mode eq "func"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental -allow_congestion
-  repair_design
+  repair_design -max_wire_length $max_wire_length
   repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100
 }
 repair_timing -hold -hold_margin $route_repair_hold_margin -repair_tns 100
@@ -53,12 +52,12 @@ set touched [touched_nets $report_dir/${name}_moved.txt]
 check_clock_gates
 unroute $touched
 
-# The shift session leaves its touched nets unrouted, and the function session routes the block.
-# Each antenna round routes the whole block again, and in route7 the round's incremental global route left
-# the guides congested, so that the router stopped (DRT-0352) after 13,426 diodes on 1,893 nets. The stage
-# has no antenna round.
+# The shift session leaves its touched nets unrouted, and the function session routes them. Antennas are
+# repaired on the guides (flow/groute.tcl); a round here takes what the route left. In route7, whose stage
+# routed the whole block, the round's incremental global route without -allow_congestion left the guides
+# congested, so that the router stopped (DRT-0352) after 13,426 diodes on 1,893 nets.
 if {$mode eq "func"} {
-  reroute $name $droute_iterations 0
+  reroute $name $droute_iterations $route_repair_antenna_rounds $route_repair_keep_wires
 }
 
 write_stage $name

@@ -14,7 +14,8 @@ set eco_chain_setup_reserve 0.5
 # placement of new and resized cells, every other cell locked
 set eco_max_displacement {1000 400}
 
-# routing of the block from the incremental global route (flow/eco_lib.tcl), with no antenna round, since a
-# round's incremental global route left the guides congested and stopped the router in route7 (DRT-0352)
+# routing of the changed nets from the incremental global route, every other net keeping its wires
+# (flow/eco_lib.tcl, reroute), with a round of diodes for the antennas that the new wires break
 set eco_droute_iterations 64
-set eco_antenna_rounds 0
+set eco_antenna_rounds 1
+set eco_keep_wires 1

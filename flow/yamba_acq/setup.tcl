@@ -116,10 +116,25 @@ set trunk_width 0.6
 set trunk_spacing 0.6
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_options {-sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 80 -dont_use_dummy_load}
+if {[info exists ::env(CTS_OPTIONS)]} {
+  set cts_options $::env(CTS_OPTIONS)
+}
 set hold_margin 0.05
 set reset_tile 150.0
 set reset_group 700.0
 set reset_buffer sky130_fd_sc_hd__buf_8
+
+# Design repair after the tree and on the global route buffers every net longer than this (um). route7's
+# global route found 2,014 nets over an antenna rule, 1,657 of them longer than 500 um and most driven by
+# repair buffers (buf_16, buf_12) over up to 2.25 mm; a sink of such a net with a small gate, such as a scan
+# input, allowed about 680 um of met3 against its side-area ratio. The same nets gave the slew misses at ss.
+# The repair after placement keeps no limit: there the buffers (4,743 against 2,438 on route7's placement)
+# were spread by incremental global placement, and the global route then overflowed in 1,340 gcells over
+# the L1 surface (trial from route7's placement).
+set max_wire_length 500
+if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+  set max_wire_length $::env(MAX_WIRE_LENGTH)
+}
 
 # repair on the routed wires (flow/route_repair.tcl), with margins for sign-off's maximum and minimum
 # extraction rules against the flow's nominal ones
@@ -129,6 +144,12 @@ set route_repair_hold_buffer sky130_fd_sc_hd__dlygate4sd3_1
 set route_repair_chain_rounds 8
 set route_repair_setup_reserve 0.3
 set route_repair_displacement {500 100}
+# the repair stage routes only the changed nets and keeps every other net's wires (flow/eco_lib.tcl, reroute)
+set route_repair_keep_wires 1
+set route_repair_antenna_rounds 1
+if {[info exists ::env(KEEP_WIRES)]} {
+  set route_repair_keep_wires $::env(KEEP_WIRES)
+}
 
 # global route
 set groute_adjustments {met1 0.1 met2 0.1 met3 0.05 met4 0.05}
@@ -139,6 +160,7 @@ set trial_iterations 10
 # antennas
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+set groute_antenna_iterations 5
 set sram_gate_area 0.06
 
 # detailed route and fill
