@@ -22,6 +22,11 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 placement_padding
 
+# Nets that the repair adds or changes lose their extracted parasitics, and the repair estimates them again
+# from the placement. Without an estimate first, it saw them with no wire at all: route7's repair put a
+# clkbuf_1 (wire4367) on an L1 butterfly net whose route then carried 0.32 pF at 5.8 ns of slew, and set
+# setup at -1.57 ns on the final extraction after a repair that reported +0.083 ns.
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 nominal
 extract_spef $platform_dir/rcx_patterns.rules $build_dir/$name.spef
 foreach corner {slow fast} {

@@ -153,7 +153,7 @@ if {[info exists ::env(KEEP_WIRES)]} {
 
 # global route
 set groute_adjustments {met1 0.1 met2 0.1 met3 0.05 met4 0.05}
-set groute_iterations 30
+set groute_iterations 60
 set groute_blocked_limit 20
 set trial_iterations 10
 
