@@ -37,6 +37,12 @@ set_dont_use [concat $dont_use [dict keys $banned]]
 # start state
 record_start
 
+# Nets that the ECO adds or changes lose their extracted parasitics, and the repair estimates them again from
+# the placement on the corrected layer RC. Without an estimate first, it saw them with no wire at all, as
+# route7's repair stage did (flow/route_repair.tcl), which likely gave route7's ECO its -8.901 ns after the
+# route on paths that the repair had reported met.
+estimate_parasitics -placement
+
 # timing of the signed-off layout, on its own parasitics and on the corrected rules
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/0_signed.spef

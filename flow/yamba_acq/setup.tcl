@@ -124,13 +124,14 @@ set reset_tile 150.0
 set reset_group 700.0
 set reset_buffer sky130_fd_sc_hd__buf_8
 
-# Design repair after the tree and on the global route buffers every net longer than this (um). route7's
-# global route found 2,014 nets over an antenna rule, 1,657 of them longer than 500 um and most driven by
-# repair buffers (buf_16, buf_12) over up to 2.25 mm; a sink of such a net with a small gate, such as a scan
-# input, allowed about 680 um of met3 against its side-area ratio. The same nets gave the slew misses at ss.
-# The repair after placement keeps no limit: there the buffers (4,743 against 2,438 on route7's placement)
-# were spread by incremental global placement, and the global route then overflowed in 1,340 gcells over
-# the L1 surface (trial from route7's placement).
+# Design repair on the global route, and on the routed wires, buffers every net longer than this (um).
+# route7's global route found 2,014 nets over an antenna rule, 1,657 of them longer than 500 um and most
+# driven by repair buffers (buf_16, buf_12) over up to 2.25 mm; a sink of such a net with a small gate, such
+# as a scan input, allowed about 680 um of met3 against its side-area ratio. The same nets gave the slew
+# misses at ss. Earlier stages keep no limit. After placement the buffers (4,743 against 2,438 on route7's
+# placement) were spread by incremental global placement, and the global route overflowed in 1,340 gcells
+# over the L1 surface; after the tree (3,408 buffers against 38) it overflowed in six gcells at macro
+# corners with 30 congestion iterations and in ten with 60 (trials from route7's placement).
 set max_wire_length 500
 if {[info exists ::env(MAX_WIRE_LENGTH)]} {
   set max_wire_length $::env(MAX_WIRE_LENGTH)
@@ -153,7 +154,7 @@ if {[info exists ::env(KEEP_WIRES)]} {
 
 # global route
 set groute_adjustments {met1 0.1 met2 0.1 met3 0.05 met4 0.05}
-set groute_iterations 60
+set groute_iterations 30
 set groute_blocked_limit 20
 set trial_iterations 10
 
