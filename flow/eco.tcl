@@ -89,7 +89,7 @@ report_stage eco_swapped
 utl::info FLW 6 "eco_swapped worst hold slack: [sta::format_time [sta::worst_slack_cmd min] 3]"
 
 # repair with the permitted cells
-repair_design -max_wire_length $max_wire_length
+repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 if {$eco_setup_repair} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns

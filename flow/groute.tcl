@@ -50,6 +50,17 @@ if {$trial} {
   exit
 }
 
+# Long nets get their buffers first, on placement estimates, and the changed nets are routed again in one
+# incremental route (max_wire_length in the block setup). On global-route estimates the repair routed the
+# whole grid again for each buffer, and had placed none after 15 minutes (trial from route7's tree).
+global_route -start_incremental -allow_congestion
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+detailed_placement -max_displacement {500 100}
+check_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/8_groute_long_congestion.rpt
+check_overflow 8_groute_long 1
+
 # repair on the global-route parasitics, with the changed nets routed again
 # The incremental route must allow the capacity-0 pin gcells, or it stops on them (GRT-0232). The congestion
 # iterations detour some nets by millimetres, which put route6's first global route at -33.751 ns. Hold is
@@ -57,7 +68,7 @@ if {$trial} {
 # minutes the repair had placed 4 of them for 397 endpoints.
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
-repair_design -max_wire_length $max_wire_length
+repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement {500 100}
 check_placement
@@ -94,7 +105,7 @@ repair_antennas $diode_cell -iterations $groute_antenna_iterations -ratio_margin
 check_antennas -report_file $report_dir/8_groute_antennas.txt
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
-repair_design -max_wire_length $max_wire_length
+repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement {500 100}
 check_placement

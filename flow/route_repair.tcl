@@ -42,7 +42,7 @@ if {$mode eq "func"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental -allow_congestion
-  repair_design -max_wire_length $max_wire_length
+  repair_design
   repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100
 }
 repair_timing -hold -hold_margin $route_repair_hold_margin -repair_tns 100

@@ -124,7 +124,7 @@ set reset_tile 150.0
 set reset_group 700.0
 set reset_buffer sky130_fd_sc_hd__buf_8
 
-# Design repair on the global route, and on the routed wires, buffers every net longer than this (um).
+# Design repair on the global route buffers every net longer than this (um), on placement estimates.
 # route7's global route found 2,014 nets over an antenna rule, 1,657 of them longer than 500 um and most
 # driven by repair buffers (buf_16, buf_12) over up to 2.25 mm; a sink of such a net with a small gate, such
 # as a scan input, allowed about 680 um of met3 against its side-area ratio. The same nets gave the slew
