@@ -33,11 +33,27 @@ global_route -congestion_iterations $iterations -congestion_report_file $report_
 # The stage stops on an overflowing route, since the detailed route starts only from a clean one. The
 # exception is a handful of gcells of capacity 0 over the macro edges, where a pin is reached through the
 # gcell that the macro's view blocks. The detailed router reaches those pins from the channel.
-proc check_overflow {name stop} {
+# An incremental route writes no report file, so after one the congestion markers in the database are read
+# instead (from_markers), which carry the same comments and are written to the report file for the record.
+proc check_overflow {name stop {from_markers 0}} {
   global report_dir groute_blocked_limit
-  set channel [open $report_dir/${name}_congestion.rpt]
-  set report [read $channel]
-  close $channel
+  set file $report_dir/${name}_congestion.rpt
+  if {!$from_markers} {
+    set channel [open $file]
+    set report [read $channel]
+    close $channel
+  } else {
+    set report {}
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+      foreach marker [$category getAllMarkers] {
+        append report [$marker getComment] \n
+      }
+    }
+    set channel [open $file w]
+    puts -nonewline $channel $report
+    close $channel
+  }
   set overflowing [regexp -all {overflow:\d+} $report]
   set blocked [regexp -all {capacity:0 usage:\d+ overflow:\d+} $report]
   utl::info FLW 12 "$name: $overflowing overflowing gcells, $blocked of them of capacity 0"
@@ -58,8 +74,8 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 detailed_placement -max_displacement {500 100}
 check_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/8_groute_long_congestion.rpt
-check_overflow 8_groute_long 1
+global_route -end_incremental -allow_congestion
+check_overflow 8_groute_long 1 1
 
 # repair on the global-route parasitics, with the changed nets routed again
 # The incremental route must allow the capacity-0 pin gcells, or it stops on them (GRT-0232). The congestion
@@ -109,8 +125,8 @@ repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement {500 100}
 check_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/8_groute_final_congestion.rpt
-check_overflow 8_groute_final 1
+global_route -end_incremental -allow_congestion
+check_overflow 8_groute_final 1 1
 
 estimate_parasitics -global_routing
 report_stage 8_groute
