@@ -46,8 +46,10 @@ proc check_overflow {name stop {from_markers 0}} {
     set report {}
     set category [[ord::get_db_block] findMarkerCategory "Global route"]
     if {$category ne "NULL"} {
-      foreach marker [$category getAllMarkers] {
-        append report [$marker getComment] \n
+      foreach subcategory [$category getMarkerCategories] {
+        foreach marker [$subcategory getMarkers] {
+          append report [$marker getComment] \n
+        }
       }
     }
     set channel [open $file w]
