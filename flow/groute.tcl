@@ -68,16 +68,10 @@ if {$trial} {
   exit
 }
 
-# Long nets get their buffers first, on placement estimates, and the changed nets are routed again in one
-# incremental route (max_wire_length in the block setup). On global-route estimates the repair routed the
-# whole grid again for each buffer, and had placed none after 15 minutes (trial from route7's tree).
-global_route -start_incremental -allow_congestion
-estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
-detailed_placement -max_displacement {500 100}
-check_placement
-global_route -end_incremental -allow_congestion
-check_overflow 8_groute_long 1 1
+# Long nets keep no buffers of their own here. Buffers on every net over 500 um, on placement estimates
+# and one incremental route after them, overflowed that route in six gcells at macro corners (3,369
+# buffers, route8's first global route); on global-route estimates the repair routed the whole grid again for
+# each buffer and had placed none after 15 minutes. The antenna repair below takes those nets.
 
 # repair on the global-route parasitics, with the changed nets routed again
 # The incremental route must allow the capacity-0 pin gcells, or it stops on them (GRT-0232). The congestion
@@ -115,9 +109,9 @@ foreach lef $sram_lef {
 # Antennas are repaired on the guides, ahead of the detailed route, since each repair after it routes the
 # diodes' nets again. The repair breaks a long wire on met1 to met3 by a jumper to the layer above it, and
 # puts diodes at the gates that remain. On route7's global route, five rounds took 162 s and left 149 of
-# 2,014 nets, with 28,084 diodes, since most of the nets ran 0.5 to 2.25 mm from a repair buffer; the design
-# repair now buffers such nets (max_wire_length). route6's repair here had looped on its nine capacity-0 pin
-# gcells for 25 minutes; route7 has two. Timing is repaired again after it, since the diodes load the nets.
+# 2,014 nets, with 28,084 diodes, since most of the nets ran 0.5 to 2.25 mm from a repair buffer. route6's
+# repair here had looped on its nine capacity-0 pin gcells for 25 minutes; route7 has two. Timing is
+# repaired again after it, since the diodes load the nets.
 check_antennas -report_file $report_dir/8_groute_antennas_before.txt
 repair_antennas $diode_cell -iterations $groute_antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 check_antennas -report_file $report_dir/8_groute_antennas.txt
