@@ -37,12 +37,6 @@ set_dont_use [concat $dont_use [dict keys $banned]]
 # start state
 record_start
 
-# Nets that the ECO adds or changes lose their extracted parasitics, and the repair estimates them again from
-# the placement on the corrected layer RC. Without an estimate first, it saw them with no wire at all, as
-# route7's repair stage did (flow/route_repair.tcl), which likely gave route7's ECO its -8.901 ns after the
-# route on paths that the repair had reported met.
-estimate_parasitics -placement
-
 # timing of the signed-off layout, on its own parasitics and on the corrected rules
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/0_signed.spef
@@ -76,6 +70,16 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 41 "replaced [dict get $replaced delay] delay buffers by $eco_delay_buffer,\
   [dict get $replaced xor] xor and [dict get $replaced xnor] xnor gates by drive 2"
+
+# Nets that the ECO adds or changes lose their extracted parasitics, and the repair estimates them again from
+# the placement on the corrected layer RC. Without an estimate, it saw them with no wire at all, as route7's
+# repair stage did (flow/route_repair.tcl), which likely gave route7's ECO its -8.901 ns after the route on
+# paths that the repair had reported met. The estimate follows the swaps, since one made ahead of them stops
+# the repair (EST-0104), and the corrected extraction is read again over it.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/0_corrected.spef
+}
 
 # Repair reads the routed wires as extracted with the corrected rules, as the repair stage of the flow reads
 # its own extraction. Estimates on the global routes stopped the repair on route7's database with RSZ-0074
