@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -exit
 COMMON := $(FLOW_DIR)/common.tcl $(BLOCK_DIR)/setup.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place repair legal cts hold groute droute route_repair route gds groute_trial report picture picture_routed ci check_floorplan check_floorplan_test check_floorplan_tree_test clean_flow FORCE
+.PHONY: all synth floorplan pdn place repair legal cts hold groute droute route_repair antenna route gds groute_trial report picture picture_routed ci check_floorplan check_floorplan_test check_floorplan_tree_test clean_flow FORCE
 all: legal
 
 synth: $(B)/1_synth.v
@@ -28,6 +28,7 @@ hold: $(B)/7_hold.odb
 groute: $(B)/8_groute.odb
 droute: $(B)/9_droute.odb
 route_repair: $(B)/9_repair.odb
+antenna: $(B)/9_antenna.odb
 route: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 
@@ -59,7 +60,9 @@ $(B)/keys/shift: $(B)/9_droute.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl
 $(B)/keys/route_repair: $(B)/9_shift.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl
-$(B)/keys/final: $(B)/9_repair.odb FORCE
+$(B)/keys/antenna: $(B)/9_repair.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/eco_lib.tcl
+$(B)/keys/final: $(B)/9_antenna.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/final.tcl
 
 # stages
@@ -100,6 +103,8 @@ $(B)/9_repair.odb: $(B)/keys/route_repair
 	@mkdir -p $(B)/logs
 	MODE=func $(OPENROAD) $(FLOW_DIR)/route_repair.tcl > $(B)/logs/9_repair.log 2>&1 || (tail -20 $(B)/logs/9_repair.log; exit 1)
 	@grep -e FLW-0002 -e FLW-0006 $(B)/logs/9_repair.log || true
+$(B)/9_antenna.odb: $(B)/keys/antenna
+	$(call openroad_stage,antenna)
 $(B)/6_final.odb: $(B)/keys/final
 	$(call openroad_stage,final)
 

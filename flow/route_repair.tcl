@@ -43,7 +43,10 @@ if {$mode eq "func"} {
   }
   global_route -start_incremental -allow_congestion
   repair_design
-  repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100
+  # No buffer removal: removing a buffer merges the global routes of its two nets, and a net whose route was
+  # read from the guides of the database has no segment ending at the pin position, so that route8's repair
+  # stopped with GRT-0703 (No segment was found in the routing that connects to the pin position).
+  repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $route_repair_hold_margin -repair_tns 100
 set chained [hold_chains $route_repair_hold_buffer $route_repair_hold_margin $route_repair_chain_rounds \
@@ -58,11 +61,10 @@ check_clock_gates
 unroute $touched
 
 # The shift session leaves its touched nets unrouted, and the function session routes them. Antennas are
-# repaired on the guides (flow/groute.tcl); a round here takes what the route left. In route7, whose stage
-# routed the whole block, the round's incremental global route without -allow_congestion left the guides
-# congested, so that the router stopped (DRT-0352) after 13,426 diodes on 1,893 nets.
+# repaired on the guides (flow/groute.tcl), and what the route leaves in a session of its own
+# (flow/antenna.tcl), where the router keeps the wires that it reads.
 if {$mode eq "func"} {
-  reroute $name $droute_iterations $route_repair_antenna_rounds $route_repair_keep_wires
+  reroute $name $droute_iterations 0 $route_repair_keep_wires
 }
 
 write_stage $name
