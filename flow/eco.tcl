@@ -3,10 +3,9 @@ source $::env(BLOCK_DIR)/eco.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 set kit_eco $::env(ECO_KIT)
 
-# A first pass on a congested layout may stop the router early, and leave out antenna rounds and setup repair.
+# A first pass on a congested layout may stop the router early, and leave out setup repair.
 foreach {name variable} {
   ECO_DROUTE_ITERATIONS eco_droute_iterations
-  ECO_ANTENNA_ROUNDS eco_antenna_rounds
   ECO_SETUP_REPAIR eco_setup_repair
 } {
   if {[info exists ::env($name)]} {
@@ -96,7 +95,7 @@ utl::info FLW 6 "eco_swapped worst hold slack: [sta::format_time [sta::worst_sla
 repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 if {$eco_setup_repair} {
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns -skip_buffer_removal
 }
 
 set chained [hold_chains $eco_delay_buffer $eco_hold_margin $eco_chain_rounds $eco_chain_setup_reserve eco_hold]
@@ -117,22 +116,10 @@ set touched [touched_nets $report_dir/eco_moved.txt]
 check_clock_gates
 
 unroute $touched
-reroute eco $eco_droute_iterations $eco_antenna_rounds $eco_keep_wires
+reroute eco $eco_droute_iterations 0 $eco_keep_wires
 
-filler_placement $fill_cells
-check_placement
-global_connect
+# The antenna round (flow/antenna.tcl) and the final session (flow/eco_final.tcl) follow, each in a session
+# of its own.
+write_stage eco_routed
 
-# the database and the DEF before extraction, which drops the router's patches
-write_stage 6_final
-write_def $build_dir/6_final.def
 
-# timing on the corrected extraction
-extract_parasitics -ext_model_file $kit_eco/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
-report_stage 6_final
-report_checks -path_delay min -group_path_count 20 -digits 3 > $report_dir/6_final_hold.txt
-utl::info FLW 6 "6_final worst hold slack: [sta::format_time [sta::worst_slack_cmd min] 3]"

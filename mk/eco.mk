@@ -5,6 +5,8 @@ ECO_SYNTH ?= $(dir $(ECO_START))1_synth.v
 ECO_KIT := $(ECO_DIR)/kit
 ECO_SELFTEST_DIR ?= build/eco_selftest
 ECO_SELFTEST_ODB ?= $(B)/7_cts.odb
+# a round of diodes for the antennas that the ECO's new wires break (flow/antenna.tcl)
+ECO_ANTENNA_ROUNDS ?= 1
 export ECO_KIT
 
 # the kit's views that the notice and the corrected deck are derived from
@@ -40,7 +42,8 @@ ifneq ($(abspath $(B)),$(abspath $(ECO_DIR)))
 
 # the signed-off layout, its parasitics, its netlist and the run-time sram views it was routed with
 $(ECO_DIR)/keys/eco: $(ECO_START) $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED) FORCE
-	@$(KEY) $@ $< $(ECO_START_SPEF) $(ECO_SYNTH) $(COMMON) $(SDC) $(FLOW_DIR)/eco.tcl $(BLOCK_DIR)/eco.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
+	@STAGE_SETTINGS="ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)" $(KEY) $@ $< $(ECO_START_SPEF) $(ECO_SYNTH) $(COMMON) $(SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/antenna.tcl \
+	  $(FLOW_DIR)/eco_final.tcl $(BLOCK_DIR)/eco.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/keys/eco
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/sram
@@ -48,9 +51,15 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/keys/eco
 	cp $(ECO_START_SPEF) $(ECO_DIR)/0_signed.spef
 	cp $(ECO_SYNTH) $(ECO_DIR)/1_synth.v
 	cp $(wildcard $(dir $(ECO_START))sram/*.lef) $(ECO_DIR)/sram/
-	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 \
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(ECO_DIR)/logs/eco_routed.log 2>&1 \
+		|| (tail -20 $(ECO_DIR)/logs/eco_routed.log; exit 1)
+	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/eco_routed.log || true
+	BUILD_DIR=$(ECO_DIR) ANTENNA_FROM=eco_routed ANTENNA_TO=eco_antenna ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(OPENROAD) $(FLOW_DIR)/antenna.tcl \
+		> $(ECO_DIR)/logs/eco_antenna.log 2>&1 || (tail -20 $(ECO_DIR)/logs/eco_antenna.log; exit 1)
+	@grep -e FLW-0051 -e FLW-0053 $(ECO_DIR)/logs/eco_antenna.log || true
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_final.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 \
 		|| (tail -20 $(ECO_DIR)/logs/6_final.log; exit 1)
-	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/6_final.log || true
+	@grep -e FLW-0002 -e FLW-0006 $(ECO_DIR)/logs/6_final.log || true
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
 	rm -f $@

@@ -15,7 +15,7 @@ set eco_chain_setup_reserve 0.5
 set eco_max_displacement {1000 400}
 
 # routing of the changed nets from the incremental global route, every other net keeping its wires
-# (flow/eco_lib.tcl, reroute), with a round of diodes for the antennas that the new wires break
+# (flow/eco_lib.tcl, reroute); a round of diodes for the antennas that the new wires break follows in a
+# session of its own (flow/antenna.tcl)
 set eco_droute_iterations 64
-set eco_antenna_rounds 1
 set eco_keep_wires 1
