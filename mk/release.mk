@@ -1,16 +1,36 @@
-.PHONY: signoff signoff-command
+.PHONY: signoff signoff-command signoff-command-eco eco-handoff eco-own-checks
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_DIR ?= build/signoff/yamba_acq
+SIGNOFF_ECO_DIR ?= build/signoff/yamba_acq_eco
+ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
+ECO_SCRIPTS_DIR ?= build/scripts_eco
 
-# The whole sign-off runs outside CI: every level from the checkout to GDS, the hand-off views, the command
-# in both modes at every corner, and the own scripts on the final layout with extracted parasitics. Both
-# parts run, and the target fails if either fails.
-signoff: $(B)/6_final.gds handoff
+# The whole sign-off runs outside CI, for both levels: the block from the checkout to GDS and the late kit
+# update's ECO on it, the hand-off views of each, the command in both modes at every corner, and the own
+# scripts on each final layout with its extracted parasitics (the ECO's from the corrected rules). Every part
+# runs, and the target fails if any fails.
+signoff: $(B)/6_final.gds handoff eco eco-handoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory own-checks CLOCK_SPEF=$(H)/$(DESIGN)_CORNER.spef POWER_SPEF=$(HANDOFF_TYPICAL_SPEF) || status=1; \
+	$(MAKE) --no-print-directory signoff-command-eco || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 signoff-command:
 	signoff run signoff/yamba_acq.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
+
+signoff-command-eco:
+	signoff run signoff/yamba_acq_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_DIR)
+
+# hand-off views of the ECO level, with its SPEF from the corrected rules at every corner
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(ECO_DIR)/6_final.odb HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	  HANDOFF_RULES=$(ECO_KIT)/$(notdir $(ECO_PLATFORM_RULES))
+
+# The scan chains and the starting utilization of the ECO level are those of the block, which the ECO keeps.
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks SCRIPTS_DIR=$(ECO_SCRIPTS_DIR) FINAL_ODB=$(ECO_DIR)/6_final.odb \
+	  SYNTH_NETLIST=$(B)/1_synth.v SCAN_REPORT=$(B)/reports/scan_chains.txt \
+	  CLOCK_SPEF=$(ECO_HANDOFF_DIR)/$(DESIGN)_CORNER.spef POWER_SPEF=$(ECO_HANDOFF_DIR)/$(DESIGN)_tt_025C_1v80.spef
