@@ -7,6 +7,7 @@ FLOW_DIR := flow
 export DESIGN FFT_WIDTH BLOCK_DIR BUILD_DIR RTL_FILES FLOW_DIR
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
+ANTENNA_ROUNDS ?= 0
 
 B := $(BUILD_DIR)
 KEY := $(FLOW_DIR)/stage_key.sh
@@ -61,7 +62,7 @@ $(B)/keys/shift: $(B)/9_droute.odb FORCE
 $(B)/keys/route_repair: $(B)/9_shift.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl
 $(B)/keys/antenna: $(B)/9_repair.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/eco_lib.tcl
+	@STAGE_SETTINGS="$(if $(ANTENNA_ROUNDS),ANTENNA_ROUNDS=$(ANTENNA_ROUNDS))" $(KEY) $@ $< $(COMMON) $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/eco_lib.tcl
 $(B)/keys/final: $(B)/9_antenna.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/final.tcl
 
@@ -103,8 +104,15 @@ $(B)/9_repair.odb: $(B)/keys/route_repair
 	@mkdir -p $(B)/logs
 	MODE=func $(OPENROAD) $(FLOW_DIR)/route_repair.tcl > $(B)/logs/9_repair.log 2>&1 || (tail -20 $(B)/logs/9_repair.log; exit 1)
 	@grep -e FLW-0002 -e FLW-0006 $(B)/logs/9_repair.log || true
+# The antenna round after the repair (flow/antenna.tcl) is left out by default: its incremental global route
+# on the routed database counts the standing wires as blockages and sends the diodes' nets round the block's
+# edges, as the repair stage's did in route8 (runs/route8.rst). ANTENNA_ROUNDS=1 runs it; an empty value takes
+# the block setup's route_repair_antenna_rounds.
 $(B)/9_antenna.odb: $(B)/keys/antenna
-	$(call openroad_stage,antenna)
+	@mkdir -p $(B)/logs
+	$(if $(ANTENNA_ROUNDS),ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)) $(OPENROAD) $(FLOW_DIR)/antenna.tcl > $(B)/logs/9_antenna.log 2>&1 \
+		|| (tail -20 $(B)/logs/9_antenna.log; exit 1)
+	@grep -e FLW-0051 -e FLW-0053 $(B)/logs/9_antenna.log || true
 $(B)/6_final.odb: $(B)/keys/final
 	$(call openroad_stage,final)
 
@@ -119,7 +127,7 @@ $(B)/6_final.gds: $(B)/6_final.odb
 		--output $(B)/klayout.lyt --lef-files $(STREAM_LEFS) $(wildcard $(B)/sram/*.lef) --reference-dir $(abspath $(B))
 	$(PYTHON_EXE) -c 'import os, re, sys; path = sys.argv[1]; text = open(path).read(); \
 		open(path, "w").write(re.sub(r"<lef-files>(.*?)</lef-files>", lambda m: "<lef-files>%s</lef-files>" % \
-		os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(path)), m.group(1))), text))' $(B)/klayout.lyt
+		os.path.normpath(os.path.join(os.path.dirname(os.path.realpath(path)), m.group(1))), text))' $(B)/klayout.lyt
 	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file="" \
 		-rd out_file=$(B)/6_final.tmp.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/6_final_gds.log 2>&1 || (tail -20 $(B)/logs/6_final_gds.log; exit 1)

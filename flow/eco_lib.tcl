@@ -344,10 +344,16 @@ proc misread_wires {} {
 # the router routes the whole block from the guides, as after the global route stage (route7's repair stage;
 # its second route lengthened nets that the repair had sized for the first one). Each antenna round routes
 # the diodes' nets again.
-proc reroute {name iterations antenna_rounds {keep 0}} {
-  global report_dir build_dir diode_cell antenna_margin
+proc reroute {name iterations antenna_rounds {keep 0} {full 0}} {
+  global report_dir build_dir diode_cell antenna_margin groute_iterations
   set removed 0
   set unrouted 0
+  # The global router counts the standing wires of every net as blockages and then routes the nets again
+  # over them, so that a global route in a session with wires sends new nets round the block's edges (route8,
+  # flow/route_repair.tcl). A global route of the whole block therefore goes with the route of the whole block.
+  if {$full} {
+    set keep 0
+  }
   if {$keep} {
     set misread [misread_wires]
     dict for {net_name net} $misread {
@@ -367,7 +373,14 @@ proc reroute {name iterations antenna_rounds {keep 0}} {
     }
   }
   utl::info FLW 48 "wires of $removed nets removed for the detailed route; $unrouted nets without wires"
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${name}_congestion.rpt
+  # With full set, a global route of the whole block, without wires, in place of the end of an incremental
+  # one (see flow/route_repair.tcl).
+  if {$full} {
+    global_route -congestion_iterations $groute_iterations -allow_congestion \
+      -congestion_report_file $report_dir/${name}_congestion.rpt
+  } else {
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${name}_congestion.rpt
+  }
   set arguments [list -droute_end_iter $iterations -output_drc $report_dir/${name}_drc.rpt -verbose 1]
   detailed_route {*}$arguments
   # A round of diodes after the route routes their nets again in the same session. The router keeps the

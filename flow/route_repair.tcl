@@ -41,7 +41,12 @@ if {$mode eq "func"} {
   dict for {layer adjustment} $groute_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -start_incremental -allow_congestion
+  # No incremental global route: on this routed database the global router counts every standing wire as a
+  # blockage. In route8 the repair's incremental route sent 141 nets round the east and north edges, three
+  # or more times their bounding box (net4610: 5,010 um of wire for 726 um, 0.954 pF), and the final
+  # extraction read setup -10.513 ns; a global route of the whole block over the standing wires sent 264
+  # (setup -14.262 ns). The session takes every wire off after the repair and routes the whole block
+  # globally and in detail (reroute, full), as route7 did, now with the repair's estimate of the changed nets.
   repair_design
   # No buffer removal: removing a buffer merges the global routes of its two nets, and a net whose route was
   # read from the guides of the database has no segment ending at the pin position, so that route8's repair
@@ -64,7 +69,7 @@ unroute $touched
 # repaired on the guides (flow/groute.tcl), and what the route leaves in a session of its own
 # (flow/antenna.tcl), where the router keeps the wires that it reads.
 if {$mode eq "func"} {
-  reroute $name $droute_iterations 0 $route_repair_keep_wires
+  reroute $name $droute_iterations 0 $route_repair_keep_wires 1
 }
 
 write_stage $name
