@@ -82,12 +82,13 @@ foreach corner {slow fast} {
 
 # Repair reads the routed wires as extracted with the corrected rules, as the repair stage of the flow reads
 # its own extraction. Estimates on the global routes stopped the repair on route7's database with RSZ-0074
-# (a global route that reached 8 of a net's 9 pins). The incremental global route routes the changed nets.
+# (a global route that reached 8 of a net's 9 pins). No incremental global route is started: on a routed
+# database the global router counts every standing wire as a blockage and sends the changed nets round the
+# block's edges (route8, flow/route_repair.tcl). The block is routed again as a whole after the repair.
 dict for {layer adjustment} $groute_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental -allow_congestion
 report_stage eco_swapped
 utl::info FLW 6 "eco_swapped worst hold slack: [sta::format_time [sta::worst_slack_cmd min] 3]"
 
@@ -116,7 +117,7 @@ set touched [touched_nets $report_dir/eco_moved.txt]
 check_clock_gates
 
 unroute $touched
-reroute eco $eco_droute_iterations 0 $eco_keep_wires
+reroute eco $eco_droute_iterations 0 $eco_keep_wires 1
 
 # The antenna round (flow/antenna.tcl) and the final session (flow/eco_final.tcl) follow, each in a session
 # of its own.

@@ -5,8 +5,9 @@ ECO_SYNTH ?= $(dir $(ECO_START))1_synth.v
 ECO_KIT := $(ECO_DIR)/kit
 ECO_SELFTEST_DIR ?= build/eco_selftest
 ECO_SELFTEST_ODB ?= $(B)/7_cts.odb
-# a round of diodes for the antennas that the ECO's new wires break (flow/antenna.tcl)
-ECO_ANTENNA_ROUNDS ?= 1
+# a round of diodes for the antennas that the ECO's new wires break (flow/antenna.tcl); off by default, as for
+# the block (see the Makefile's ANTENNA_ROUNDS)
+ECO_ANTENNA_ROUNDS ?= 0
 export ECO_KIT
 
 # the kit's views that the notice and the corrected deck are derived from
