@@ -13,3 +13,7 @@ route6,6736894,GDS and whole sign-off (detailed route stopped),-2.147,-66.140,-2
 route7,9f0f855,global route and repair (cell padding),0.056,0.000,-0.965,33,,
 route7,4ccbaf5,repair on routed wires and second route,-1.453,-15.602,0.095,33,0,
 route7-eco,d60ffcb,late kit ECO (route of the whole block; 12 router violations),-8.901,-1044.943,-0.134,,,
+route8,334dd60,global route with antennas repaired on the guides,-1.013,-1.208,-0.819,33,,
+route8,6f0de28,repair with incremental global route and keep-wires route; ANTENNA_ROUNDS=0 by hand (141 detoured nets),-10.513,-77.240,0.051,,0,
+route8,uncommitted,repair and global route of the whole block over standing wires (trial of runs/route8.rst; 264 detoured nets),-14.262,-1075.029,0.028,,0,
+route8,a6d474c,repair and route of the whole block without wires; final extraction,-1.234,-11.685,-0.823,,0,
