@@ -70,6 +70,18 @@ foreach inst [$block getInsts] {
 utl::info FLW 41 "replaced [dict get $replaced delay] delay buffers by $eco_delay_buffer,\
   [dict get $replaced xor] xor and [dict get $replaced xnor] xnor gates by drive 2"
 
+# Repair reads the routed wires as extracted with the corrected rules, as the repair stage of the flow reads
+# its own extraction. Estimates on the global routes stopped the repair on route7's database with RSZ-0074
+# (a global route that reached 8 of a net's 9 pins). The global router counts every standing wire as used
+# tracks and sends changed nets round the block's edges (route8, flow/route_repair.tcl), so every wire is
+# lifted before the incremental global route starts, and the untouched nets' wires come back after it
+# (flow/eco_lib.tcl, reroute).
+dict for {layer adjustment} $groute_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+start_incremental_route [lift_wires]
+
 # Nets that the ECO adds or changes lose their extracted parasitics, and the repair estimates them again from
 # the placement on the corrected layer RC. Without an estimate, it saw them with no wire at all, as route7's
 # repair stage did (flow/route_repair.tcl), which likely gave route7's ECO its -8.901 ns after the route on
@@ -80,15 +92,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/0_corrected.spef
 }
 
-# Repair reads the routed wires as extracted with the corrected rules, as the repair stage of the flow reads
-# its own extraction. Estimates on the global routes stopped the repair on route7's database with RSZ-0074
-# (a global route that reached 8 of a net's 9 pins). No incremental global route is started: on a routed
-# database the global router counts every standing wire as a blockage and sends the changed nets round the
-# block's edges (route8, flow/route_repair.tcl). The block is routed again as a whole after the repair.
-dict for {layer adjustment} $groute_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $signal_layers -clock $clock_layers
 report_stage eco_swapped
 utl::info FLW 6 "eco_swapped worst hold slack: [sta::format_time [sta::worst_slack_cmd min] 3]"
 
@@ -117,7 +120,7 @@ set touched [touched_nets $report_dir/eco_moved.txt]
 check_clock_gates
 
 unroute $touched
-reroute eco $eco_droute_iterations 0 $eco_keep_wires 1
+reroute eco $eco_droute_iterations 0 $eco_keep_wires 0 $touched
 
 # The antenna round (flow/antenna.tcl) and the final session (flow/eco_final.tcl) follow, each in a session
 # of its own.

@@ -336,30 +336,138 @@ proc misread_wires {} {
   return $misread
 }
 
+# The global router counts the standing wire of every net as used tracks, on top of the routes that it keeps
+# or makes for the nets, so that a global route in a session with wires sends new and changed nets round the
+# block's edges: in route8 the repair's incremental route detoured 141 nets (net4610: 5,010 um of wire for a
+# box of 726 um) and a route of the whole block over the wires 264 (runs/route8.rst). A trial on route8's
+# 9_shift database with every wire taken off first kept the guides of every other net and gave the changed
+# nets guides within their boxes (runs/route9.rst). So a session that changes a routed database lifts every
+# wire after its extraction and keeps a copy of each (lift_wires), starts the incremental global route
+# without wires (start_incremental_route), and puts the copies of the untouched nets back after the global
+# route (reroute, restore_wires), so that the detailed router routes only the changed nets.
+proc lift_wires {} {
+  global lifted_wires
+  set block [ord::get_db_block]
+  set lifted_wires [dict create]
+  set bare {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend bare $net
+      }
+      continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    odb::dbWire_destroy $wire
+    dict set lifted_wires [$net getName] [list $net $copy]
+  }
+  utl::info FLW 55 "wires of [dict size $lifted_wires] nets lifted for the global route, [llength $bare] nets without wires"
+  return $bare
+}
+
+# Starts the incremental global route. The nets given have no wires and guides that may no longer reach their
+# pins (the shift session's hold buffers: on route8's 9_shift, 609 of 1,055 such nets had a pin outside their
+# guides). The router routes a net again only if its pins moved, so each of them leaves one pin before the
+# start and takes it back after it.
+proc start_incremental_route {bare} {
+  set detached {}
+  foreach net $bare {
+    set iterms [$net getITerms]
+    if {[llength $iterms]} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      lappend detached $iterm $net
+    }
+  }
+  global_route -start_incremental -allow_congestion
+  foreach {iterm net} $detached {
+    $iterm connect $net
+  }
+  utl::info FLW 56 "[expr {[llength $detached] / 2}] nets without wires routed again in the incremental global route"
+}
+
+# Puts back the lifted wires of the nets that the session did not touch, and drops the other copies.
+proc restore_wires {touched} {
+  global lifted_wires
+  set block [ord::get_db_block]
+  set restored 0
+  set dropped 0
+  dict for {name item} $lifted_wires {
+    lassign $item net copy
+    if {![dict exists $touched $name] && [$block findNet $name] eq $net && [$net getWire] eq "NULL"} {
+      [odb::dbWire_create $net] append $copy
+      incr restored
+    } else {
+      incr dropped
+    }
+    odb::dbWire_destroy $copy
+  }
+  set lifted_wires [dict create]
+  utl::info FLW 57 "wires of $restored untouched nets put back, $dropped touched nets left to the router"
+}
+
+# Counts the touched nets whose guides run over three times their pins' box and more than 300 um, the
+# detours that route8's repair found round the block's edges (runs/route8.rst), and names the worst.
+proc detours {touched} {
+  set count 0
+  set worst ""
+  set worst_ratio 0
+  dict for {name net} $touched {
+    if {[[ord::get_db_block] findNet $name] ne $net} {
+      continue
+    }
+    set box ""
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      if {$box eq ""} {
+        set box [list [$pin xCenter] [$pin yCenter] [$pin xCenter] [$pin yCenter]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$pin xCenter])}] [expr {min($y0, [$pin yCenter])}] \
+          [expr {max($x1, [$pin xCenter])}] [expr {max($y1, [$pin yCenter])}]]
+      }
+    }
+    if {$box eq ""} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    set span [expr {($x1 - $x0 + $y1 - $y0) / 1000.0}]
+    set length 0
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      incr length [expr {max([$rect dx], [$rect dy])}]
+    }
+    set length [expr {$length / 1000.0}]
+    if {$length > 3 * $span + 100 && $length > 300} {
+      incr count
+      if {$length / ($span + 1) > $worst_ratio} {
+        set worst_ratio [expr {$length / ($span + 1)}]
+        set worst [format "%s (%.0f um of guides for a box of %.0f um)" $name $length $span]
+      }
+    }
+  }
+  utl::info FLW 58 "$count of [dict size $touched] touched nets have guides over three times their box; worst $worst"
+}
+
 # Routes the changed nets again from the incremental global route, with antenna rounds after. The global route
 # must have been started incrementally before the netlist changed, so that it routes the touched nets anew and
-# keeps every other net's guides. With keep set, every other net keeps its detailed wires: the router reads
-# them as its initial routing, leaves them alone in its first three iterations, which route only the nets
-# without wires, and touches them afterwards only near a violation. Without keep, every signal wire goes and
-# the router routes the whole block from the guides, as after the global route stage (route7's repair stage;
-# its second route lengthened nets that the repair had sized for the first one). Each antenna round routes
-# the diodes' nets again.
-proc reroute {name iterations antenna_rounds {keep 0} {full 0}} {
-  global report_dir build_dir diode_cell antenna_margin groute_iterations
+# keeps every other net's guides. With keep set, every other net keeps its detailed wires: those lifted by
+# lift_wires come back after the global route, and the router reads them as its initial routing, leaves them
+# alone in its first three iterations, which route only the nets without wires, and touches them afterwards
+# only near a violation. Without keep, every signal wire goes and the router routes the whole block from the
+# guides. With full set, a global route of the whole block replaces the end of the incremental one, and no
+# wire is kept. Each antenna round routes the diodes' nets again.
+proc reroute {name iterations antenna_rounds {keep 0} {full 0} {touched {}}} {
+  global report_dir build_dir diode_cell antenna_margin groute_iterations lifted_wires
   set removed 0
   set unrouted 0
-  # The global router counts the standing wires of every net as blockages and then routes the nets again
-  # over them, so that a global route in a session with wires sends new nets round the block's edges (route8,
-  # flow/route_repair.tcl). A global route of the whole block therefore goes with the route of the whole block.
   if {$full} {
     set keep 0
-  }
-  if {$keep} {
-    set misread [misread_wires]
-    dict for {net_name net} $misread {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 49 "wires of [dict size $misread] nets removed, which the router would misread (DRT-1010)"
   }
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
@@ -373,13 +481,26 @@ proc reroute {name iterations antenna_rounds {keep 0} {full 0}} {
     }
   }
   utl::info FLW 48 "wires of $removed nets removed for the detailed route; $unrouted nets without wires"
-  # With full set, a global route of the whole block, without wires, in place of the end of an incremental
-  # one (see flow/route_repair.tcl).
   if {$full} {
     global_route -congestion_iterations $groute_iterations -allow_congestion \
       -congestion_report_file $report_dir/${name}_congestion.rpt
   } else {
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${name}_congestion.rpt
+  }
+  detours $touched
+  if {[info exists lifted_wires] && [dict size $lifted_wires]} {
+    if {$keep} {
+      restore_wires $touched
+    } else {
+      restore_wires [dict create {*}[concat {*}[lmap key [dict keys $lifted_wires] {list $key 1}]]]
+    }
+  }
+  if {$keep} {
+    set misread [misread_wires]
+    dict for {net_name net} $misread {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 49 "wires of [dict size $misread] nets removed, which the router would misread (DRT-1010)"
   }
   set arguments [list -droute_end_iter $iterations -output_drc $report_dir/${name}_drc.rpt -verbose 1]
   detailed_route {*}$arguments

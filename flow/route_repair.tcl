@@ -22,13 +22,27 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 placement_padding
 
+define_process_corner -ext_model_index 0 nominal
+extract_spef $platform_dir/rcx_patterns.rules $build_dir/$name.spef
+if {$mode eq "func"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  dict for {layer adjustment} $groute_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  # The global router counts every standing wire as used tracks: in route8 the repair's incremental route
+  # with the wires standing sent 141 nets round the east and north edges (net4610: 5,010 um of wire for
+  # 726 um, 0.954 pF; setup -10.513 ns after the route), and a global route of the whole block after it,
+  # without wires, changed the route of every net (setup -1.234 ns, hold -0.823 ns against the repair's
+  # -0.460 and +0.100 ns). The session therefore lifts every wire after the extraction, starts the
+  # incremental global route without them, and puts the wires of the untouched nets back after it, so that
+  # the detailed router routes only the changed nets and the shift session's (flow/eco_lib.tcl).
+  start_incremental_route [lift_wires]
+}
 # Nets that the repair adds or changes lose their extracted parasitics, and the repair estimates them again
 # from the placement. Without an estimate first, it saw them with no wire at all: route7's repair put a
 # clkbuf_1 (wire4367) on an L1 butterfly net whose route then carried 0.32 pF at 5.8 ns of slew, and set
 # setup at -1.57 ns on the final extraction after a repair that reported +0.083 ns.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 nominal
-extract_spef $platform_dir/rcx_patterns.rules $build_dir/$name.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/$name.spef
 }
@@ -37,16 +51,6 @@ utl::info FLW 6 "${name}_start worst hold slack: [format %.3f [worst_slack -min]
 
 record_start
 if {$mode eq "func"} {
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  dict for {layer adjustment} $groute_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  # No incremental global route: on this routed database the global router counts every standing wire as a
-  # blockage. In route8 the repair's incremental route sent 141 nets round the east and north edges, three
-  # or more times their bounding box (net4610: 5,010 um of wire for 726 um, 0.954 pF), and the final
-  # extraction read setup -10.513 ns; a global route of the whole block over the standing wires sent 264
-  # (setup -14.262 ns). The session takes every wire off after the repair and routes the whole block
-  # globally and in detail (reroute, full), as route7 did, now with the repair's estimate of the changed nets.
   repair_design
   # No buffer removal: removing a buffer merges the global routes of its two nets, and a net whose route was
   # read from the guides of the database has no segment ending at the pin position, so that route8's repair
@@ -69,7 +73,7 @@ unroute $touched
 # repaired on the guides (flow/groute.tcl), and what the route leaves in a session of its own
 # (flow/antenna.tcl), where the router keeps the wires that it reads.
 if {$mode eq "func"} {
-  reroute $name $droute_iterations 0 $route_repair_keep_wires 1
+  reroute $name $droute_iterations 0 $route_repair_keep_wires 0 $touched
 }
 
 write_stage $name
