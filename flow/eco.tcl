@@ -1,6 +1,9 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(BLOCK_DIR)/eco.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
+source $::env(FLOW_DIR)/antenna_diodes.tcl
+source $::env(FLOW_DIR)/long_nets.tcl
+source $::env(BLOCK_DIR)/repair.tcl
 set kit_eco $::env(ECO_KIT)
 
 # A first pass on a congested layout may stop the router early, and leave out setup repair.
@@ -51,6 +54,10 @@ foreach corner {slow fast} {
 report_stage 0_corrected
 utl::info FLW 6 "0_corrected worst hold slack: [sta::format_time [sta::worst_slack_cmd min] 3]"
 
+# antennas of the signed-off wires, which get diodes once the wires are lifted (flow/antenna_diodes.tcl)
+file delete $report_dir/eco_antennas_signed.txt
+check_antennas -report_file $report_dir/eco_antennas_signed.txt
+
 # Banned instances are replaced in place, ahead of the incremental global route, since the estimator
 # refuses to repair after cells that changed under it (EST-0104).
 remove_fillers
@@ -81,6 +88,9 @@ dict for {layer adjustment} $groute_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 start_incremental_route [lift_wires]
+if {[file exists $report_dir/eco_antennas_signed.txt]} {
+  insert_antenna_diodes $report_dir/eco_antennas_signed.txt $diode_cell
+}
 
 # Nets that the ECO adds or changes lose their extracted parasitics, and the repair estimates them again from
 # the placement on the corrected layer RC. Without an estimate, it saw them with no wire at all, as route7's
@@ -97,6 +107,7 @@ utl::info FLW 6 "eco_swapped worst hold slack: [sta::format_time [sta::worst_sla
 
 # repair with the permitted cells
 repair_design
+repair_long_nets $long_net_slew_limit $long_net_margin $long_net_length
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 if {$eco_setup_repair} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns -skip_buffer_removal

@@ -43,8 +43,8 @@ ifneq ($(abspath $(B)),$(abspath $(ECO_DIR)))
 
 # the signed-off layout, its parasitics, its netlist and the run-time sram views it was routed with
 $(ECO_DIR)/keys/eco: $(ECO_START) $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED) FORCE
-	@STAGE_SETTINGS="ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)" $(KEY) $@ $< $(ECO_START_SPEF) $(ECO_SYNTH) $(COMMON) $(SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/antenna.tcl \
-	  $(FLOW_DIR)/eco_final.tcl $(BLOCK_DIR)/eco.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
+	@STAGE_SETTINGS="ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)" $(KEY) $@ $< $(ECO_START_SPEF) $(ECO_SYNTH) $(COMMON) $(SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/antenna_diodes.tcl $(FLOW_DIR)/long_nets.tcl \
+	  $(FLOW_DIR)/eco_final.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/repair.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/keys/eco
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/sram
