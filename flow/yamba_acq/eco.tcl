@@ -14,8 +14,12 @@ set eco_chain_setup_reserve 0.5
 # placement of new and resized cells, every other cell locked
 set eco_max_displacement {1000 400}
 
-# routing of the changed nets from the incremental global route, every other net keeping its wires
-# (flow/eco_lib.tcl, reroute); a round of diodes for the antennas that the new wires break follows in a
-# session of its own (flow/antenna.tcl)
+# Routing after the ECO: every other net keeps its guides from the incremental global route, and the
+# detailed router routes the whole block again from them (flow/eco_lib.tcl, reroute, without keep). With
+# every untouched net keeping its wires, the router met 161,967 violations in its first iteration on
+# route9a's database (7,245 nets to route: the swapped cells' nets, the neighbours they moved, diodes, long
+# nets and hold buffers) and was stopped; route8's block routed from its guides reached zero in about 40
+# minutes. A round of diodes for the antennas that the new wires break follows in a session of its own
+# (flow/antenna.tcl), off by default.
 set eco_droute_iterations 64
-set eco_keep_wires 1
+set eco_keep_wires 0
