@@ -86,6 +86,35 @@ In shift mode the three clocks must come from one tester source. In function mod
 
 The minimum delay is zero on every port. The budgets of the sample, AHB and interrupt ports apply in function mode. Every budget is counted from the mean arrival of the clock at the port registers of the block, not from the clock pin. The Liberty model gives the arcs from the clock pins with the insertion delay of the block included, and the chip times the interface from that model. The block bounds every path from a reset port at one period of the clock of its domain. ``scan_en`` and ``test_mode`` are static in function mode.
 
+Clock insertion. The mean clock arrival at the port registers of each clock, from ``signoff run`` on
+route9a (flow of commit cd4cfa9, sign-off's extraction at each corner, function mode; shift mode reads the
+same figures). The port budgets count from these arrivals; the insertion delay over all sinks of clk_core is
+larger (6.479 ns at ss at its latest register, ``make clock_tree``). The ECO keeps the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - ``ss_100C_1v60``
+     - ``tt_025C_1v80``
+     - ``ff_n40C_1v95``
+   * - ``clk_core``
+     - 4.136 ns
+     - 2.290 ns
+     - 1.500 ns
+   * - ``clk_smp``
+     - 3.937 ns
+     - 2.177 ns
+     - 1.420 ns
+   * - ``clk_ahb``
+     - 3.194 ns
+     - 1.751 ns
+     - 1.156 ns
+
+The port registers of a clock do not all arrive within sign-off's bound of this mean at ss (clk_smp 1.103 ns
+and clk_core 0.956 ns off it, against 0.732 and 0.5 ns), which the README lists as open.
+
 Resets
 ------
 

@@ -17,3 +17,8 @@ route8,334dd60,global route with antennas repaired on the guides,-1.013,-1.208,-
 route8,6f0de28,repair with incremental global route and keep-wires route; ANTENNA_ROUNDS=0 by hand (141 detoured nets),-10.513,-77.240,0.051,,0,
 route8,uncommitted,repair and global route of the whole block over standing wires (trial of runs/route8.rst; 264 detoured nets),-14.262,-1075.029,0.028,,0,
 route8,a6d474c,repair and route of the whole block without wires; final extraction,-1.234,-11.685,-0.823,,0,
+route9a,cd4cfa9,repair on the routed wires with every wire lifted for the incremental global route and only the changed nets routed; final extraction,-0.758,-1.292,0.046,,0,
+route9a,cd4cfa9,signoff run (ss; 8 endpoints miss setup),-1.038,,0.090,,0,466549
+route9b,ee82cc7,repair with port-register clock chains (detailed route stopped at 1369 violations),-0.474,-0.474,0.100,,,
+route9c,7d8fe65,repair with diodes at the antenna check's pins (detailed route stopped at 4334 violations),-0.471,-0.471,0.100,,,
+route9d,76c222a,repair with diodes and the long-net repair (detailed route stopped at 10820 violations),-0.471,-0.471,0.100,,,

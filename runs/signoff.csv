@@ -11,11 +11,11 @@ yamba_acq,die_area_um2,5.89584e+06
 yamba_acq,die_aspect_ratio,1.39433
 yamba_acq,excepted_endpoints,3348
 yamba_acq,exceptions,20
-yamba_acq,hold_slack_ns,-1.00924
+yamba_acq,hold_slack_ns,0.089529
 yamba_acq,max_delays_ns,96.632
 yamba_acq,period_ns,12.218
-yamba_acq,power_mw,85.5689
-yamba_acq,setup_slack_ns,-1.6211
+yamba_acq,power_mw,85.0667
+yamba_acq,setup_slack_ns,-1.03768
 yamba_acq,synth_cells,36812
 yamba_acq,timed_endpoints,20811
-yamba_acq,wire_length_um,5.98909e+06
+yamba_acq,wire_length_um,5.93245e+06
