@@ -107,7 +107,9 @@ utl::info FLW 6 "eco_swapped worst hold slack: [sta::format_time [sta::worst_sla
 
 # repair with the permitted cells
 repair_design
-repair_long_nets $long_net_slew_limit $long_net_margin $long_net_length
+if {$eco_long_nets} {
+  repair_long_nets $long_net_slew_limit $long_net_margin $long_net_length
+}
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 if {$eco_setup_repair} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns -skip_buffer_removal

@@ -140,3 +140,26 @@ The own scripts on the final files and hand-off SPEF (``make own-checks``): four
 chains of 563 and 564 flops), idle power (4.191 of 36.783 mW, 11.4%) and utilization (46.0%) pass; the clock
 script fails: clk_core insertion 6.479 ns and skew 3.103 ns at ss against 3.5 and 0.6 ns. ``make handoff``
 wrote the block's views from this layout.
+
+The late kit ECO on route9a
+---------------------------
+
+``make eco`` on route9a's final database (flow of commit 662fb34 for the ECO; the block's stages are those
+of cd4cfa9). The session read setup -0.758 ns and hold +0.046 ns on the signed-off extraction, and setup
+-1.055 ns (TNS -8.893 ns) and hold +0.012 ns on the same wires extracted with the corrected deck. It
+replaced 1,004 delay buffers by ``buf_1`` and 1,310 XOR and 364 XNOR gates of drive 1 by drive 2 (hold then
+-1.494 ns), put 598 diodes at the pins of the 523 nets over an antenna rule, and repaired: ``repair_design``
+(432 slew and 95 capacitance violations; 236 resized, 67 buffers), the long-net repair (1,708 nets taken,
+261 buffers in 238 of them), 1,049 hold buffers at 404 endpoints, and setup at 21 endpoints (2 buffers, 14
+resized), to setup +0.003 ns and hold +0.050 ns on its estimate. It placed 5,698 cells with every other
+cell locked (2,777 added, 2,921 resized, 1,843 moved), which touched 9,424 nets.
+
+A first build kept the wires of the 35,679 untouched nets and left 7,245 nets to the router, which met
+161,967 violations in its first iteration; it was stopped. The ECO now routes the whole block again from
+the guides (``eco_keep_wires 0`` in flow/yamba_acq/eco.tcl), as the block's detailed route does; the
+incremental global route kept every untouched net's guides. In a second build the router went from 162,655
+violations in its first iteration to 119,711, 112,116, 54,835 and 39,583 in its fifth (80 minutes), against
+80,439, 58,064, 56,386, 14,889 and 4,435 for the block's own route from the global route (route8's
+``9_droute``, 20 minutes to there). It was stopped. route9c and route9d point at the long-net repair's
+buffers as the main cost (4,334 against 11,931 violations in the sixth iteration), so the third build
+leaves that repair out (``eco_long_nets 0``) and keeps the diodes.

@@ -14,6 +14,12 @@ set eco_chain_setup_reserve 0.5
 # placement of new and resized cells, every other cell locked
 set eco_max_displacement {1000 400}
 
+# The net-by-net repair of long nets after repair_design (flow/long_nets.tcl) is off: with it, the ECO on
+# route9a added 261 buffers in 238 nets, and its route of the whole block stood at 39,583 violations in its
+# fifth iteration after 80 minutes (the block's own route: 4,435); the repair stage's trial route9d, which
+# had it, converged far more slowly than route9c, which had only the diodes (runs/route9.rst).
+set eco_long_nets 0
+
 # Routing after the ECO: every other net keeps its guides from the incremental global route, and the
 # detailed router routes the whole block again from them (flow/eco_lib.tcl, reroute, without keep). With
 # every untouched net keeping its wires, the router met 161,967 violations in its first iteration on
