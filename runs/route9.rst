@@ -47,7 +47,7 @@ route9a: the block's layout
 Flow of commit cd4cfa9. The shift session went from hold -1.162 to +0.100 ns (527 buffers); the function
 session from setup -1.714 ns and hold -0.627 ns to -0.460 and +0.100 ns on its estimate, with 85 cells
 added, 227 resized and 130 moved (920 nets touched). 40,969 untouched nets got their wires back and 815 were
-left to the router, which went from 44,589 violations in its first iteration to 0 in its 16th (47.5 minutes;
+left to the router, which went from 44,589 violations in its first iteration to 23 in its 14th and 0 in its 35th (47.5 minutes;
 about two threads busy in the later iterations). 523 nets break an antenna rule after it.
 
 The final stage's extraction read setup -0.758 ns (TNS -1.292 ns, three endpoints: the L1 surface SRAM's
@@ -81,7 +81,7 @@ iteration) to free the cores for route9c and route9d, which contain it.
 route9c (branch route9c): route9b, and a diode at each gate pin that the antenna check of the detailed wires
 reports (``flow/antenna_diodes.tcl``): 537 diodes at the pins of 473 nets, placed with every other cell
 locked. A first build stopped with ``EST-0104``, since the diodes came after the estimate; they now come
-before it. The router went from 77,131 violations to 4,334 in its fifth iteration; stopped for route9d.
+before it. The router went from 77,131 violations to 4,334 in its sixth iteration; stopped for route9d.
 
 route9d (branch route9d): route9c, and each net whose loads see over 0.8 of the 1.5 ns slew limit at ss
 on the extraction, and each net that a macro drives, repaired alone with a 700 um wire limit after
@@ -163,3 +163,16 @@ violations in its first iteration to 119,711, 112,116, 54,835 and 39,583 in its 
 ``9_droute``, 20 minutes to there). It was stopped. route9c and route9d point at the long-net repair's
 buffers as the main cost (4,334 against 11,931 violations in the sixth iteration), so the third build
 leaves that repair out (``eco_long_nets 0``) and keeps the diodes.
+
+The third build (flow of commit 76b5ca2): the same swaps and diodes, and without the long-net repair
+``repair_design`` (432 slew and 95 capacitance violations; 236 resized, 67 buffers), 1,050 hold buffers at
+399 endpoints and setup at 22 endpoints (2 buffers, 18 resized), to setup +0.022 ns and hold +0.050 ns on
+its estimate; 5,427 cells placed (2,504 added, 2,923 resized, 1,812 moved; 94 of them first in a macro's
+keep-out or outside the core, against 215 in the second build), 8,947 nets touched. Its router met 143,229
+violations in its first iteration (7.8 minutes). It was still routing when this record was committed, so
+the ECO level has no routed database, no sign-off, no hand-off views and no own-script results yet.
+
+The ECO repairs in function mode only. The banned delay buffers carried hold in both modes, so shift-mode
+hold after their swap is not repaired by the script; a sign-off of the ECO level will show whether it
+misses.
+

@@ -2,60 +2,66 @@
 
 YAMBA-ACQ is the dual-band L1/L5 GNSS acquisition engine of an industrial receiver: one flat block, `yamba_acq`, on sky130hd at 81.84 MHz, with two 1,024-point FFT correlators, nine SRAM macros and an AHB-Lite register file. It records a 1 ms L1 snapshot, searches it for one satellite at a time over up to eight Doppler bins, and confirms each detection with a 0.1 ms L5 window searched at ten times the code resolution. It is built at `FFT_WIDTH` 14, which gives 36,821 cells by the flow's synthesis count and 36,812 by sign-off's size check (RTL of commit 52eb590).
 
-![routed block with fill, run route8](runs/yamba_acq_routed.png)
+![routed block with fill, run route9a](runs/yamba_acq_routed.png)
 
-**Status: not signed off.** The RTL was frozen at commit dc53b58 and changed once after freeze, at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables. The idle power breakdown of the first layout (runs/idle_power_route5.rst) is its reason, and the design review row O4 its record. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5). route6 and route7 (runs/route6.rst, runs/route7.rst) were the first layouts of the new outline. The current layout is route8 (runs/route8.rst, flow of commit a6d474c): antennas are repaired on the global route's guides, a repair stage on the routed wires fixes hold in shift mode and design rules, setup and hold in function mode on a placement estimate of the nets that it changes, and the block is then routed again as a whole, to zero router violations. `signoff run` on it gives SIGNOFF OPEN (runs/signoff.csv): 25 checks pass, DRC, LVS, routing, IR, power, crossings, equivalence, gate-level runs, mutants and the bench among them, and setup (-1.621 ns at ss), hold (-0.768 ns in function mode and -1.009 ns in shift mode at ss), recovery (-0.386 ns), antenna (931 nets), clocks and electrical stay open, each with its row in signoff/pending and the open items below.
+**Status: not signed off.** The RTL was frozen at commit dc53b58 and changed once after freeze, at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables. The idle power breakdown of the first layout (runs/idle_power_route5.rst) is its reason, and the design review row O4 its record. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5, runs/route6.rst to runs/route8.rst). The block's layout is route9a (runs/route9.rst, flow of commit cd4cfa9): its repair stage on the routed wires lifts every wire before an incremental global route and puts the untouched nets' wires back after it, so that only the changed nets are routed again. `signoff run` on it gives SIGNOFF OPEN (runs/signoff.csv): 25 checks pass, DRC, LVS, routing, IR, power, crossings, equivalence, gate-level runs, mutants and the bench among them, hold and recovery pass at every corner in both modes, and setup (-1.038 ns at ss on 8 endpoints, the L1 surface SRAM's read path), antenna (523 nets), clocks (port-register skew, one clock pin's slew) and electrical (slew and capacitance) stay open, each with its row in signoff/pending and the open items below. The late kit update's ECO level, `yamba_acq_eco`, has not been signed off (below).
 
 Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over the core, as the floorplan tool and sign-off count it. At 46% the RTL of commit 52eb590 (277,235 um2 of cells and 2,385,755 um2 of macros) gives a core of 2,846.94 by 2,034.56 um and a die of 2,867.18 by 2,056.32 um (5.896 mm2, aspect 1.394).
 
 ## Targets
 
-Figures come from the run named, at the commit that runs/runs.csv gives; sign-off figures are from `signoff run signoff/yamba_acq.toml -j 10 --record` on route8 (runs/signoff.csv), the own scripts' from `make own-checks` on route8's final files and hand-off SPEF. Every path through an SRAM rests on its typical-only model, so those slacks are estimates.
+Figures come from the run named. The block's sign-off figures are from `signoff run signoff/yamba_acq.toml -j 10 --record` on route9a (runs/signoff.csv; flow of commit cd4cfa9), its own scripts' from `make own-checks` on route9a's final files and hand-off SPEF. Every path through an SRAM rests on its typical-only model, so those slacks are estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Starting utilization | 46% of cells and macros over the core | 46.0% | route8, `make utilization` |
-| Die area and aspect | 5.76 to 6.00 mm2, 1.35 to 1.45 | 5.896 mm2, 1.394 (signoff goals) | route8 |
-| Global route | no overflow | 2 gcells of capacity 0 over by one after the first route, 3 after the antenna repair's incremental route, none other (usage 27.9%) | route8, 8_groute |
-| Detailed route, DRC, LVS | clean | 0 router violations; routing and lvs pass, drc passes | route8, signoff |
-| Core clock period at ss, with OCV and uncertainty | 12.218 ns | setup -1.621 ns on 28 of 9,560 endpoints (missed) | route8, signoff slack |
-| Hold, recovery and removal, both modes, ss, tt and ff | 0 ns | hold -0.768 ns (function) and -1.009 ns (shift) at ss, on about 100 endpoints at each corner; recovery -0.386 ns on 11 endpoints (missed); removal passes | route8, signoff slack |
-| Port budgets, uncertainties, derates in the SDC | locked limits | pass (sdc, constrained, exceptions) | route8, signoff |
-| Crossings | listed schemes | pass | route8, signoff crossings |
-| clk_core insertion delay | 3.5 ns | 6.595 ns at ss, routed (missed) | route8, `make clock_tree` |
-| clk_core skew, SRAM clock pins included | 0.6 ns | 2.936 ns at ss, routed (missed) | route8, `make clock_tree` |
-| Clock-pin slew at tt | 150 ps | 191 ps on 1 of 4,510 pins (missed) | route8, signoff clocks |
-| Port-register skew | 3% of the period or 500 ps | clk_smp 1.147 ns, clk_core 1.367 ns at ss (missed); clk_ahb passes | route8, signoff clocks |
-| Slew and capacitance | Liberty and SDC limits | 7,135 pins over slew and 229 over capacitance at ss (missed) | route8, signoff electrical |
-| Antenna | clean | 931 nets (missed) | route8, signoff antenna |
-| Idle standard-cell power | 15% of full load | 12.0% (4.501 of 37.454 mW, extracted) | route8, `make idle_power` |
-| Static IR drop | 3% per rail | pass | route8, signoff ir |
-| One L1 Doppler bin | 12,500 cycles | 11,955 (bench_bin_cycles) | route8, signoff bench |
-| Six-bin search | 95,000 cycles | 78,508 (bench_search_cycles) | route8, signoff bench |
-| Size | about 38,000 cells | 36,812 after synthesis at FFT_WIDTH 14 | route8, signoff size |
+| Target | Limit | yamba_acq, route9a |
+|---|---|---|
+| Starting utilization | 46% of cells and macros over the core | 46.0%, `make utilization` |
+| Die area and aspect | 5.76 to 6.00 mm2, 1.35 to 1.45 | 5.896 mm2, 1.394 (signoff goals) |
+| Global route | no overflow | 2 gcells of capacity 0 over by one after the first route, 3 after the antenna repair's incremental route (usage 27.9%; route8's global route, which route9a keeps) |
+| Detailed route, DRC, LVS | clean | 0 router violations; routing, drc and lvs pass |
+| Core clock period at ss, with OCV and uncertainty | 12.218 ns | setup -1.038 ns on 8 of 9,560 endpoints, the L1 surface SRAM's read path (missed) |
+| Hold, recovery and removal, both modes, ss, tt and ff | 0 ns | pass (worst hold +0.090 ns) |
+| Port budgets, uncertainties, derates in the SDC | locked limits | pass (sdc, constrained, exceptions) |
+| Crossings | listed schemes | pass |
+| clk_core insertion delay | 3.5 ns | 6.479 ns at ss (missed), `make clock_tree` |
+| clk_core skew, SRAM clock pins included | 0.6 ns | 3.103 ns at ss (missed), `make clock_tree` |
+| Clock-pin slew at tt | 150 ps | 172.9 ps on 1 of 4,510 pins (missed) |
+| Port-register skew | 3% of the period or 500 ps | clk_smp 1.103 ns, clk_core 0.956 ns at ss, clk_core 0.517 ns at tt (missed); clk_ahb passes |
+| Slew and capacitance | Liberty and SDC limits | 5,394 pins over slew and 173 over capacitance at ss (missed) |
+| Antenna | clean | 523 nets (missed) |
+| Idle standard-cell power | 15% of full load | 11.4% (4.191 of 36.783 mW, extracted), `make idle_power` |
+| Static IR drop | 3% per rail | pass |
+| One L1 Doppler bin | 12,500 cycles | 11,955 (bench_bin_cycles) |
+| Six-bin search | 95,000 cycles | 78,508 (bench_search_cycles) |
+| Size | about 38,000 cells | 36,812 after synthesis at FFT_WIDTH 14 |
+
+The late kit update's level, `yamba_acq_eco`, has no measured figures yet: its ECO on route9a (`make eco`, flow/eco.tcl) replaced the 1,004 delay buffers and the 1,674 drive-1 XOR and XNOR gates and repaired timing on its estimate (setup +0.022 ns, hold +0.050 ns), but its detailed route had not finished when this state was committed (runs/route9.rst). Before the ECO, route9a's own wires extracted with the corrected deck read setup -1.055 ns and hold +0.012 ns at the flow's slow and fast corners.
 
 ## Verification
 
 | Check | Result |
 |---|---|
-| Testbench, twelve runs (tb/) | all pass (route8, signoff bench) |
-| Coverage | pass (route8, signoff coverage, also in CI) |
-| Mutants | 29 of 30, and 20 of 20 in control logic, caught (signoff mutants passes on route8) |
-| Gate-level runs of the bench | 24 of 24 on the synthesized and final netlists of route8 (signoff gatesim) |
-| Equivalence, RTL match, structure | all items pass on route8's final netlist |
+| Testbench, twelve runs (tb/) | all pass (route9a, signoff bench) |
+| Coverage | pass (route9a, signoff coverage, also in CI) |
+| Mutants | 29 of 30, and 20 of 20 in control logic, caught (signoff mutants passes on route9a) |
+| Gate-level runs of the bench | 24 of 24 on the synthesized and final netlists of route9a (signoff gatesim) |
+| Equivalence, RTL match, structure | all items pass on route9a's final netlist |
 | Unit benches (tests/unit) | butterfly and transform bit-exact against the model at FFT_WIDTH 14, 15 and 16 |
-| Scan shift through all eight chains | passes on route8 (chains of 563 and 564 flops), `make scan_shift` |
-| Four-state simulation | passes on the RTL, the synthesized and route8's final netlist, `make four_state` |
+| Scan shift through all eight chains | passes on route9a (chains of 563 and 564 flops), `make scan_shift` |
+| Four-state simulation | passes on the RTL, the synthesized and route9a's final netlist, `make four_state` |
 
 One mutant survives: a read-pointer synchronizer stage of the request queue without its reset. A fabric reset of legal length flushes it from the already reset core side, so no legal test has shown it, although the bench checks the queue status back to back after every fabric reset.
 
 ## Open items
 
-- Setup, hold, recovery and electrical rules. The repair stage on the routed wires meets setup to -0.460 ns (one SRAM read path of the L1 surface, whose register stands about 3 mm of buffered wire from the read port) and hold to +0.100 ns on its placement estimate of the nets that it changes, and then routes the whole block again, globally and in detail (runs/route8.rst). That route lengthens other nets: the final extraction reads setup -1.621 ns at ss on 28 endpoints, hold down to -0.768 ns in function mode and -1.009 ns in shift mode, recovery -0.386 ns, and 7,135 pins over the slew limit at ss, most of them scan inputs on nets with antenna diodes. No repair follows that route. Attempts: route7 routed the whole block again after the repair without an estimate of the changed nets (-2.134 ns); route8 kept every other net's wires and routed the changed nets from an incremental global route, which the global router sends round the block's edges because it counts the standing wires as blockages (-10.513 ns; -14.262 ns with a global route of the whole block over the wires); route8's final routes the whole block again without wires (-1.621 ns). The register beside the SRAM's read port, and a route of only the changed nets without those detours, are the next items.
-- Antenna. 931 nets break an antenna rule. Antennas are repaired on the global route's guides in five rounds (2,014 nets to 166), and the detailed route brings new ones. A round of diodes after the detailed route in the routing session routes the whole block again (route7: stopped with DRT-0352; route8's trial: 28,245 violations, stopped); in a session of its own (`make ANTENNA_ROUNDS=1`, flow/antenna.tcl) the router went from 36,475 to 2,909 violations in nine iterations and 40 minutes and was stopped, and its incremental global route has the detours above. The round is off by default. Three attempts, recorded in runs/route7.rst and runs/route8.rst.
-- Clock tree. clk_core misses its insertion and skew limits (6.595 ns and 2.936 ns at ss on the routed wires), port-register skew fails on clk_smp (1.147 ns) and clk_core (1.367 ns), and one clock pin sees 191 ps at tt. Five tree structures were tried (runs/route6.rst, runs/route7.rst, runs/route8.rst); the tree builder's binary trees below the branch buffers are deeper and less even than the budget of the specification.
-- Global route. Two or three gcells of capacity 0 over the top edge of the north row overflow by one each, where the L5 macros' write-face pins are reached. The stage lets up to 20 such gcells through and reports each. Their cause is not found.
-- The late kit update: the banned-cell list, the corrected extraction deck and the banned-instance count are committed with their self-tests (runs/eco_scripts.rst), and so are the ECO stage (`make eco`, now in three sessions: repair and route, antenna round, and fill with the corrected extraction), signoff/yamba_acq_eco.toml and the ECO level's early run in CI. `make eco` ran only on route7's final database (runs/route7.rst: -8.901 ns setup after its route), and a trial on it with the changed nets routed alone reached zero router violations; the ECO has not run on route8. `make signoff` now builds and signs off both levels, but it has not been run as a whole: no sign-off of the ECO level ran, the hand-off views of the ECO level were not built, and release 1.0 was not made.
+Each miss below lists its attempts; runs/route9.rst has route9's, and the earlier records the rest.
+
+- Setup at ss: -1.038 ns on 8 endpoints, all on the L1 surface SRAM's read path into `read_data_q`. The SRAM launches on the falling edge, so the path has half a cycle; its read clock leaf sits on a 1,127 fF clock net (1.26 ns in the leaf buffer), `dout1[16]` drives 218.5 fF, and thirteen wire buffers carry the bit about 3 mm to its register (4.09 ns). Attempts: route7 repaired and routed the whole block again (-2.134 ns), route8 did so with an estimate of the changed nets (-1.621 ns), route9a routes only the changed nets (-1.038 ns; every other path passes); route9d's repair of each macro-driven net with a wire limit did not reach a routed block. A register beside the read port, or the read clock leaf off that clock net, is the next item.
+- Electrical: 5,394 pins over the slew limit and 173 over capacitance at ss, on 359 nets: repair buffers driving long routes with antenna diodes (up to 4.64 ns), and the same SRAM outputs. repair_design judges a net on its extraction but buffers it on its own estimate of the route. Attempts: route8 and route9a (repair before the route); route9d's net-by-net repair with a 700 um wire limit (flow/long_nets.tcl, 2,960 pins over a limit to 327 on the flow's estimate) did not reach a routed block, since its router converged far more slowly (10,820 violations in its seventh iteration); the ECO level carries that repair.
+- Antenna: 523 nets. Antennas are repaired on the global route's guides in five rounds; the detailed route leaves new ones. Attempts: a round after the detailed route in the routing session (route7, route8: stopped), in a session of its own (route8: 36,475 to 2,909 router violations in 40 minutes, stopped), and diodes at the violating pins of the detailed wires in the repair stage (route9c, route9d: stopped in the route). The ECO level carries the diodes.
+- Clocks: the clk_core tree misses its insertion and skew targets (6.479 and 3.103 ns at ss on the routed wires, `make clock_tree`); five tree structures were tried (runs/route6.rst to runs/route8.rst). Port-register skew misses on clk_smp (1.103 ns) and clk_core (0.956 ns at ss, 0.517 ns at tt), and one clock pin sees 172.9 ps at tt. route9b delays the early port registers with clock-buffer chains (flow/port_clocks.tcl on branch route9b: clk_core from 0.896 to 0.384 ns and clk_smp from 1.075 to 0.448 ns off their mean on the flow's estimate) and buffers that pin, but was stopped in its route to free the cores; the ECO keeps the clock tree frozen, so it cannot carry them.
+- Global route: two or three gcells of capacity 0 over the top edge of the north row overflow by one each, where the L5 macros' write-face pins are reached. The stage lets up to 20 such gcells through and reports each. Their cause is not found.
+- The late kit update. The scripts of the notice and the corrected deck, the banned-instance count, the ECO stage (`make eco`: repair and route, antenna round, fill with the corrected extraction), signoff/yamba_acq_eco.toml and the ECO level's early run in CI are committed (runs/eco_scripts.rst). The ECO now lifts every wire for its incremental global route (as the repair stage does), puts diodes at the antenna check's pins, and then routes the whole block from the guides; its net-by-net long-net repair is written but off (eco_long_nets in flow/yamba_acq/eco.tcl). On route9a it replaced every banned instance and repaired timing on its estimate (setup +0.022 ns, hold +0.050 ns), but its route of the whole block had not finished when this state was committed: a build with the untouched nets' wires kept met 161,967 router violations in the first iteration, a build with the net-by-net long-net repair stood at 39,583 in the fifth after 80 minutes, and the third build, without that repair, met 143,229 in the first (runs/route9.rst); both earlier builds were stopped. No sign-off of the ECO level has run, and its hand-off views and own scripts were not built. The ECO repairs hold in function mode only, so shift-mode hold after the swap of the delay buffers is not repaired; that is a known weakness of the script.
+- Release 1.0 was not made. `make signoff` has never run as a whole from a clean checkout: the block's stages and the ECO were built stage by stage in build folders kept between sessions, and the flow from synthesis to the ECO's sign-off takes over five hours at 12 threads. The figures above come from those stage builds, at the commits named.
 - The locked limits give a planned size of 76,000 cells, twice the requirements' estimate. The locked file can't be mended here, so signoff/pending lists it and the project holds itself to 38,000.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
 
