@@ -76,7 +76,9 @@ layout this took clk_core's 13 port registers from 1.004 to 0.392 ns off their m
 to 0.353 ns with 67 buffers; in the trial's shift session, clk_core from 0.896 to 0.384 ns and clk_smp from
 1.075 to 0.448 ns with 65 buffers, and one at ``u_sched.det0_lag[9]_reg`` (0.280 ns). The repair then read
 setup -0.474 ns and hold +0.100 ns. It was stopped in its detailed route (1,369 violations in its ninth
-iteration) to free the cores for route9c and route9d, which contain it.
+iteration) to free the cores for route9c and route9d, which contain it. A second run of its function
+session at four threads (not the pinned count) beside the ECO repeated the repair and brought the router
+from 42,149 violations to 97 in its 15th iteration; the session ended before it finished.
 
 route9c (branch route9c): route9b, and a diode at each gate pin that the antenna check of the detailed wires
 reports (``flow/antenna_diodes.tcl``): 537 diodes at the pins of 473 nets, placed with every other cell
@@ -168,9 +170,15 @@ The third build (flow of commit 76b5ca2): the same swaps and diodes, and without
 ``repair_design`` (432 slew and 95 capacitance violations; 236 resized, 67 buffers), 1,050 hold buffers at
 399 endpoints and setup at 22 endpoints (2 buffers, 18 resized), to setup +0.022 ns and hold +0.050 ns on
 its estimate; 5,427 cells placed (2,504 added, 2,923 resized, 1,812 moved; 94 of them first in a macro's
-keep-out or outside the core, against 215 in the second build), 8,947 nets touched. Its router met 143,229
-violations in its first iteration (7.8 minutes). It was still routing when this record was committed, so
-the ECO level has no routed database, no sign-off, no hand-off views and no own-script results yet.
+keep-out or outside the core, against 215 in the second build), 8,947 nets touched. Its router went from
+143,229 violations in its first iteration to 104,834, 97,819, 42,616, 26,318, 21,456, 19,058, 17,781 and
+16,676 in its ninth (about 90 minutes), where it had all but stopped converging; the session ended with it
+still routing. So the ECO level has no routed database, no sign-off, no hand-off views and no own-script
+results. Against the block's own route from the global route, the ECO's placement carries 2,504 more cells
+(1,050 hold buffers of ``buf_1``, 598 diodes) and 1,812 moved ones, and 1,674 gates grew from drive 1 to
+drive 2 in place; where the router spends its iterations was not read, since it writes its violation report
+only at its end. Reading that report from a run with a small iteration limit (``ECO_DROUTE_ITERATIONS``) is
+the next step.
 
 The ECO repairs in function mode only. The banned delay buffers carried hold in both modes, so shift-mode
 hold after their swap is not repaired by the script; a sign-off of the ECO level will show whether it
