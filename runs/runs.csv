@@ -22,3 +22,6 @@ route9a,cd4cfa9,signoff run (ss; 8 endpoints miss setup),-1.038,,0.090,,0,466549
 route9b,ee82cc7,repair with port-register clock chains (detailed route stopped at 1369 violations),-0.474,-0.474,0.100,,,
 route9c,7d8fe65,repair with diodes at the antenna check's pins (detailed route stopped at 4334 violations),-0.471,-0.471,0.100,,,
 route9d,76c222a,repair with diodes and the long-net repair (detailed route stopped at 10820 violations),-0.471,-0.471,0.100,,,
+route9a-eco,434623b,late kit ECO with kept wires (router stopped at 161967 violations in its first iteration),0.003,0.000,0.050,,161967,
+route9a-eco,662fb34,late kit ECO with long-net repair and a route of the whole block (router stopped at 39583 violations in its fifth iteration),0.003,0.000,0.050,,39583,
+route9a-eco,76b5ca2,late kit ECO without long-net repair (router at 16676 violations in its ninth iteration when the session ended),0.022,0.000,0.050,,16676,
