@@ -87,7 +87,11 @@ dict for {layer adjustment} $groute_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-start_incremental_route [lift_wires]
+# A full route (eco_full_route) needs no incremental route: every wire goes before the global route of the
+# whole block (flow/eco_lib.tcl, reroute).
+if {!$eco_full_route} {
+  start_incremental_route [lift_wires]
+}
 if {[file exists $report_dir/eco_antennas_signed.txt]} {
   insert_antenna_diodes $report_dir/eco_antennas_signed.txt $diode_cell
 }
@@ -133,10 +137,22 @@ set touched [touched_nets $report_dir/eco_moved.txt]
 check_clock_gates
 
 unroute $touched
-reroute eco $eco_droute_iterations 0 $eco_keep_wires 0 $touched
+# With a full route (eco_full_route), the global router routes the whole block again with the flow's
+# congestion iterations, after the pin access that the block's global route reads too (flow/groute.tcl).
+if {$eco_full_route} {
+  pin_access
+}
+reroute eco $eco_droute_iterations 0 $eco_keep_wires $eco_full_route $touched
+if {[file exists $report_dir/eco_congestion.rpt]} {
+  set channel [open $report_dir/eco_congestion.rpt]
+  set report [read $channel]
+  close $channel
+  utl::info FLW 12 "eco: [regexp -all {overflow:\d+} $report] overflowing gcells,\
+    [regexp -all {capacity:0 usage:\d+ overflow:\d+} $report] of them of capacity 0"
+}
 
-# The antenna round (flow/antenna.tcl) and the final session (flow/eco_final.tcl) follow, each in a session
-# of its own.
+# The repair on the routed wires in each mode (flow/eco_repair.tcl), the antenna round (flow/antenna.tcl)
+# and the final session (flow/eco_final.tcl) follow, each in a session of its own.
 write_stage eco_routed
 
 

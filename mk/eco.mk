@@ -43,10 +43,10 @@ ifneq ($(abspath $(B)),$(abspath $(ECO_DIR)))
 
 # the signed-off layout, its parasitics, its netlist and the run-time sram views it was routed with
 $(ECO_DIR)/keys/eco: $(ECO_START) $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED) FORCE
-	@STAGE_SETTINGS="ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)" $(KEY) $@ $< $(ECO_START_SPEF) $(ECO_SYNTH) $(COMMON) $(SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/antenna_diodes.tcl $(FLOW_DIR)/long_nets.tcl \
-	  $(FLOW_DIR)/eco_final.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/repair.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
+	@$(KEY) $@ $< $(ECO_START_SPEF) $(ECO_SYNTH) $(COMMON) $(SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/antenna_diodes.tcl \
+	  $(FLOW_DIR)/long_nets.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/repair.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
 
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/keys/eco
+$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/keys/eco
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/sram
 	cp $(ECO_START) $(ECO_DIR)/0_signed.odb
 	cp $(ECO_START_SPEF) $(ECO_DIR)/0_signed.spef
@@ -54,8 +54,30 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/keys/eco
 	cp $(wildcard $(dir $(ECO_START))sram/*.lef) $(ECO_DIR)/sram/
 	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(ECO_DIR)/logs/eco_routed.log 2>&1 \
 		|| (tail -20 $(ECO_DIR)/logs/eco_routed.log; exit 1)
-	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/eco_routed.log || true
-	BUILD_DIR=$(ECO_DIR) ANTENNA_FROM=eco_routed ANTENNA_TO=eco_antenna ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(OPENROAD) $(FLOW_DIR)/antenna.tcl \
+	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 -e FLW-0012 $(ECO_DIR)/logs/eco_routed.log || true
+
+# repair on the routed wires, shift mode and then function mode (flow/eco_repair.tcl)
+$(ECO_DIR)/keys/eco_shift: $(ECO_DIR)/eco_routed.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(BLOCK_DIR)/eco.tcl \
+	  $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
+$(ECO_DIR)/keys/eco_repair: $(ECO_DIR)/eco_shift.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(BLOCK_DIR)/eco.tcl \
+	  $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
+$(ECO_DIR)/eco_shift.odb: $(ECO_DIR)/keys/eco_shift
+	BUILD_DIR=$(ECO_DIR) MODE=shift $(OPENROAD) $(FLOW_DIR)/eco_repair.tcl > $(ECO_DIR)/logs/eco_shift.log 2>&1 \
+		|| (tail -20 $(ECO_DIR)/logs/eco_shift.log; exit 1)
+	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/eco_shift.log || true
+$(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/keys/eco_repair
+	BUILD_DIR=$(ECO_DIR) MODE=func $(OPENROAD) $(FLOW_DIR)/eco_repair.tcl > $(ECO_DIR)/logs/eco_repair.log 2>&1 \
+		|| (tail -20 $(ECO_DIR)/logs/eco_repair.log; exit 1)
+	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/eco_repair.log || true
+
+# the antenna round and the final session
+$(ECO_DIR)/keys/eco_final: $(ECO_DIR)/eco_repair.odb FORCE
+	@STAGE_SETTINGS="ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)" $(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/antenna.tcl \
+	  $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_final.tcl $(BLOCK_DIR)/eco.tcl $(ECO_CORRECTED)
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/keys/eco_final
+	BUILD_DIR=$(ECO_DIR) ANTENNA_FROM=eco_repair ANTENNA_TO=eco_antenna ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(OPENROAD) $(FLOW_DIR)/antenna.tcl \
 		> $(ECO_DIR)/logs/eco_antenna.log 2>&1 || (tail -20 $(ECO_DIR)/logs/eco_antenna.log; exit 1)
 	@grep -e FLW-0051 -e FLW-0053 $(ECO_DIR)/logs/eco_antenna.log || true
 	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_final.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 \

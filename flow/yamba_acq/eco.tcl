@@ -27,5 +27,14 @@ set eco_long_nets 0
 # nets and hold buffers) and was stopped; route8's block routed from its guides reached zero in about 40
 # minutes. A round of diodes for the antennas that the new wires break follows in a session of its own
 # (flow/antenna.tcl), off by default.
+# That route from the guides of the incremental global route went from 143,229 to 16,676 violations in nine
+# iterations (about 90 minutes) and had all but stopped: in its first iteration it met 81,169 shorts on met1
+# and 32,631 on met2, against 46,307 and 10,354 in the block's route from its own global route, and its
+# guides held less met3 and met4. The 8,947 touched nets were routed round the fixed guides of the others,
+# with no congestion iterations of their own. So the ECO routes the whole block globally again
+# (eco_full_route), with the congestion iterations and pin access of the block's global route, and routes it
+# in detail from those guides, as the block's route does; the repair on the routed wires follows in each mode
+# (flow/eco_repair.tcl), with the untouched nets' wires kept, as the block's repair stage does.
 set eco_droute_iterations 64
 set eco_keep_wires 0
+set eco_full_route 1
