@@ -71,7 +71,7 @@ check_clock_gates
 unroute $touched
 
 if {$mode eq "func"} {
-  reroute $name $droute_iterations 0 $route_repair_keep_wires 0 $touched
+  reroute $name $eco_repair_droute_iterations 0 $route_repair_keep_wires 0 $touched
 }
 
 write_stage $name

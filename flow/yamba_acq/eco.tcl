@@ -35,6 +35,12 @@ set eco_long_nets 0
 # (eco_full_route), with the congestion iterations and pin access of the block's global route, and routes it
 # in detail from those guides, as the block's route does; the repair on the routed wires follows in each mode
 # (flow/eco_repair.tcl), with the untouched nets' wires kept, as the block's repair stage does.
-set eco_droute_iterations 64
+# The first build of that route (flow of commit 925387a, 64 iterations) went from 86,085 violations to 14 in
+# its 30th iteration and to 6 in its 58th, but from its 40th iteration on some iterations ran one worker on
+# one core for 11 to 30 minutes, and its stubborn-tiles iteration 61 stood at 30% after 26 minutes; it was
+# stopped. The route stops after 36 iterations, and the repair's route after 30 (eco_repair_droute_iterations),
+# and what violations remain are left to the sign-off's routing and DRC checks.
+set eco_droute_iterations 36
+set eco_repair_droute_iterations 30
 set eco_keep_wires 0
 set eco_full_route 1
