@@ -25,3 +25,5 @@ route9d,76c222a,repair with diodes and the long-net repair (detailed route stopp
 route9a-eco,434623b,late kit ECO with kept wires (router stopped at 161967 violations in its first iteration),0.003,0.000,0.050,,161967,
 route9a-eco,662fb34,late kit ECO with long-net repair and a route of the whole block (router stopped at 39583 violations in its fifth iteration),0.003,0.000,0.050,,39583,
 route9a-eco,76b5ca2,late kit ECO without long-net repair (router at 16676 violations in its ninth iteration when the session ended),0.022,0.000,0.050,,16676,
+route9a-eco,925387a,late kit ECO with a global route of the whole block (router stopped at 6 violations in its 58th iteration),0.022,0.000,0.050,1,6,
+route9a-eco,adef103,late kit ECO with a global route of the whole block and the route capped at 36 iterations (eco_routed),0.022,0.000,0.050,1,13,
