@@ -3,12 +3,12 @@ source $::env(BLOCK_DIR)/eco.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/antenna_diodes.tcl
 source $::env(FLOW_DIR)/long_nets.tcl
+source $::env(FLOW_DIR)/eco_kit.tcl
 source $::env(BLOCK_DIR)/repair.tcl
 set kit_eco $::env(ECO_KIT)
 
-# A first pass on a congested layout may stop the router early, and leave out setup repair.
+# A first pass may leave out setup repair.
 foreach {name variable} {
-  ECO_DROUTE_ITERATIONS eco_droute_iterations
   ECO_SETUP_REPAIR eco_setup_repair
 } {
   if {[info exists ::env($name)]} {
@@ -22,18 +22,8 @@ set ::clock_tree_built 1
 read_constraints
 source $kit_eco/setRC.tcl
 
-# banned cells
-set banned [dict create]
-set channel [open $kit_eco/banned_cells.txt]
-foreach line [split [read $channel] \n] {
-  if {[llength $line] == 3} {
-    dict set banned [lindex $line 0] [lrange $line 1 2]
-  }
-}
-close $channel
-if {[dict size $banned] == 0} {
-  utl::error FLW 40 "$kit_eco/banned_cells.txt lists no cell"
-}
+# banned cells (flow/eco_kit.tcl)
+set banned [read_banned $kit_eco/banned_cells.txt]
 set_dont_use [concat $dont_use [dict keys $banned]]
 
 # start state
@@ -79,19 +69,9 @@ utl::info FLW 41 "replaced [dict get $replaced delay] delay buffers by $eco_dela
 
 # Repair reads the routed wires as extracted with the corrected rules, as the repair stage of the flow reads
 # its own extraction. Estimates on the global routes stopped the repair on route7's database with RSZ-0074
-# (a global route that reached 8 of a net's 9 pins). The global router counts every standing wire as used
-# tracks and sends changed nets round the block's edges (route8, flow/route_repair.tcl), so every wire is
-# lifted before the incremental global route starts, and the untouched nets' wires come back after it
-# (flow/eco_lib.tcl, reroute).
-dict for {layer adjustment} $groute_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $signal_layers -clock $clock_layers
-# A full route (eco_full_route) needs no incremental route: every wire goes before the global route of the
-# whole block (flow/eco_lib.tcl, reroute).
-if {!$eco_full_route} {
-  start_incremental_route [lift_wires]
-}
+# (a global route that reached 8 of a net's 9 pins). The wires stay until the route of the whole block
+# (flow/eco_route.tcl), which takes every wire off; an incremental global route round the old guides stalled
+# the router (runs/route9a_eco.rst).
 if {[file exists $report_dir/eco_antennas_signed.txt]} {
   insert_antenna_diodes $report_dir/eco_antennas_signed.txt $diode_cell
 }
@@ -136,23 +116,8 @@ set touched [touched_nets $report_dir/eco_moved.txt]
 
 check_clock_gates
 
+# The touched nets lose their wires; the route of the whole block (flow/eco_route.tcl), after the shift-mode
+# hold repair (flow/eco_hold.tcl), routes every signal net anew and keeps the wires of the untouched clock
+# nets.
 unroute $touched
-# With a full route (eco_full_route), the global router routes the whole block again with the flow's
-# congestion iterations, after the pin access that the block's global route reads too (flow/groute.tcl).
-if {$eco_full_route} {
-  pin_access
-}
-reroute eco $eco_droute_iterations 0 $eco_keep_wires $eco_full_route $touched
-if {[file exists $report_dir/eco_congestion.rpt]} {
-  set channel [open $report_dir/eco_congestion.rpt]
-  set report [read $channel]
-  close $channel
-  utl::info FLW 12 "eco: [regexp -all {overflow:\d+} $report] overflowing gcells,\
-    [regexp -all {capacity:0 usage:\d+ overflow:\d+} $report] of them of capacity 0"
-}
-
-# The repair on the routed wires in each mode (flow/eco_repair.tcl), the antenna round (flow/antenna.tcl)
-# and the final session (flow/eco_final.tcl) follow, each in a session of its own.
-write_stage eco_routed
-
-
+write_stage eco_placed

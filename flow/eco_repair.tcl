@@ -3,12 +3,14 @@
 # clock, then design rules, setup and hold in function mode. Here the wires are extracted with the corrected
 # rules and estimated with the corrected layer RC, and the banned cells stay out of every repair. The ECO's
 # route of the whole block (flow/eco.tcl) differs from the placement estimate that its first repair read,
-# as the block's own route did (runs/route8.rst), so this repair reads the routed wires. The shift session
+# as the block's own route did (runs/route8.rst), so this repair reads the routed wires. Shift-mode hold was
+# repaired on the estimate before that route (flow/eco_hold.tcl). The shift session
 # leaves its touched nets unrouted; the function session lifts every wire, routes the touched nets in an
 # incremental global route, puts the untouched nets' wires back, and routes only the touched nets in detail.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(BLOCK_DIR)/eco.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
+source $::env(FLOW_DIR)/eco_kit.tcl
 set kit_eco $::env(ECO_KIT)
 
 set mode $::env(MODE)
@@ -22,18 +24,8 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 source $kit_eco/setRC.tcl
 
-# banned cells, as flow/eco.tcl reads them
-set banned [dict create]
-set channel [open $kit_eco/banned_cells.txt]
-foreach line [split [read $channel] \n] {
-  if {[llength $line] == 3} {
-    dict set banned [lindex $line 0] [lrange $line 1 2]
-  }
-}
-close $channel
-if {[dict size $banned] == 0} {
-  utl::error FLW 40 "$kit_eco/banned_cells.txt lists no cell"
-}
+# banned cells (flow/eco_kit.tcl)
+set banned [read_banned $kit_eco/banned_cells.txt]
 set_dont_use [concat $dont_use [dict keys $banned]]
 placement_padding
 

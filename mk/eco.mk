@@ -41,27 +41,44 @@ $(ECO_CORRECTED) &: scripts/extraction_rules.py $(ECO_TECH_LEF) $(ECO_PLATFORM_R
 # The stream rule of the block runs again in a make of its own on the ECO folder, where these rules stand aside.
 ifneq ($(abspath $(B)),$(abspath $(ECO_DIR)))
 
-# the signed-off layout, its parasitics, its netlist and the run-time sram views it was routed with
+# the signed-off layout, its parasitics, its netlist and the run-time sram views it was routed with; the swaps,
+# diodes and repair on the estimate (flow/eco.tcl), shift-mode hold (flow/eco_hold.tcl) and the route of the
+# whole block (flow/eco_route.tcl), each in a session of its own
 $(ECO_DIR)/keys/eco: $(ECO_START) $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED) FORCE
-	@$(KEY) $@ $< $(ECO_START_SPEF) $(ECO_SYNTH) $(COMMON) $(SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/antenna_diodes.tcl \
-	  $(FLOW_DIR)/long_nets.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/repair.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
+	@$(KEY) $@ $< $(ECO_START_SPEF) $(ECO_SYNTH) $(COMMON) $(SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl \
+	  $(FLOW_DIR)/antenna_diodes.tcl $(FLOW_DIR)/long_nets.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/repair.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
 
-$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/keys/eco
+$(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/keys/eco
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/sram
 	cp $(ECO_START) $(ECO_DIR)/0_signed.odb
 	cp $(ECO_START_SPEF) $(ECO_DIR)/0_signed.spef
 	cp $(ECO_SYNTH) $(ECO_DIR)/1_synth.v
 	cp $(wildcard $(dir $(ECO_START))sram/*.lef) $(ECO_DIR)/sram/
-	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(ECO_DIR)/logs/eco_routed.log 2>&1 \
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(ECO_DIR)/logs/eco_placed.log 2>&1 \
+		|| (tail -20 $(ECO_DIR)/logs/eco_placed.log; exit 1)
+	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/eco_placed.log || true
+
+$(ECO_DIR)/keys/eco_hold: $(ECO_DIR)/eco_placed.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl $(BLOCK_DIR)/eco.tcl \
+	  $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
+$(ECO_DIR)/eco_held.odb: $(ECO_DIR)/keys/eco_hold
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_hold.tcl > $(ECO_DIR)/logs/eco_held.log 2>&1 \
+		|| (tail -20 $(ECO_DIR)/logs/eco_held.log; exit 1)
+	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/eco_held.log || true
+
+$(ECO_DIR)/keys/eco_route: $(ECO_DIR)/eco_held.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_lib.tcl $(BLOCK_DIR)/eco.tcl
+$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/keys/eco_route
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_route.tcl > $(ECO_DIR)/logs/eco_routed.log 2>&1 \
 		|| (tail -20 $(ECO_DIR)/logs/eco_routed.log; exit 1)
-	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 -e FLW-0012 $(ECO_DIR)/logs/eco_routed.log || true
+	@grep -e FLW-0012 -e FLW-0058 $(ECO_DIR)/logs/eco_routed.log || true
 
 # repair on the routed wires, shift mode and then function mode (flow/eco_repair.tcl)
 $(ECO_DIR)/keys/eco_shift: $(ECO_DIR)/eco_routed.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(BLOCK_DIR)/eco.tcl \
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl $(BLOCK_DIR)/eco.tcl \
 	  $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
 $(ECO_DIR)/keys/eco_repair: $(ECO_DIR)/eco_shift.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(BLOCK_DIR)/eco.tcl \
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl $(BLOCK_DIR)/eco.tcl \
 	  $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
 $(ECO_DIR)/eco_shift.odb: $(ECO_DIR)/keys/eco_shift
 	BUILD_DIR=$(ECO_DIR) MODE=shift $(OPENROAD) $(FLOW_DIR)/eco_repair.tcl > $(ECO_DIR)/logs/eco_shift.log 2>&1 \

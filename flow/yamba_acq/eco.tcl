@@ -20,27 +20,18 @@ set eco_max_displacement {1000 400}
 # had it, converged far more slowly than route9c, which had only the diodes (runs/route9.rst).
 set eco_long_nets 0
 
-# Routing after the ECO: every other net keeps its guides from the incremental global route, and the
-# detailed router routes the whole block again from them (flow/eco_lib.tcl, reroute, without keep). With
-# every untouched net keeping its wires, the router met 161,967 violations in its first iteration on
-# route9a's database (7,245 nets to route: the swapped cells' nets, the neighbours they moved, diodes, long
-# nets and hold buffers) and was stopped; route8's block routed from its guides reached zero in about 40
-# minutes. A round of diodes for the antennas that the new wires break follows in a session of its own
-# (flow/antenna.tcl), off by default.
-# That route from the guides of the incremental global route went from 143,229 to 16,676 violations in nine
-# iterations (about 90 minutes) and had all but stopped: in its first iteration it met 81,169 shorts on met1
-# and 32,631 on met2, against 46,307 and 10,354 in the block's route from its own global route, and its
-# guides held less met3 and met4. The 8,947 touched nets were routed round the fixed guides of the others,
-# with no congestion iterations of their own. So the ECO routes the whole block globally again
-# (eco_full_route), with the congestion iterations and pin access of the block's global route, and routes it
-# in detail from those guides, as the block's route does; the repair on the routed wires follows in each mode
+# Routing after the ECO (runs/route9.rst, runs/route9a_eco.rst). Routes of only the touched nets failed on
+# route9a's database: with every untouched net keeping its wires, the router met 161,967 violations in its
+# first iteration (7,245 nets to route); routed in detail from an incremental global route round the others'
+# old guides, it went from 143,229 to 16,676 violations in nine iterations and had all but stopped, since the
+# 8,947 touched nets, a fifth of the block, went to met1 and met2 over used tracks. So the ECO routes the
+# whole block globally with the congestion iterations and pin access of the block's global route, and in
+# detail from those guides (flow/eco_route.tcl); the repair on the routed wires follows in each mode
 # (flow/eco_repair.tcl), with the untouched nets' wires kept, as the block's repair stage does.
 # The first build of that route (flow of commit 925387a, 64 iterations) went from 86,085 violations to 14 in
 # its 30th iteration and to 6 in its 58th, but from its 40th iteration on some iterations ran one worker on
 # one core for 11 to 30 minutes, and its stubborn-tiles iteration 61 stood at 30% after 26 minutes; it was
-# stopped. The route stops after 36 iterations, and the repair's route after 30 (eco_repair_droute_iterations),
-# and what violations remain are left to the sign-off's routing and DRC checks.
+# stopped. The route stops after 36 iterations, and the repair's route after 30, and what violations remain
+# are left to the sign-off's routing and DRC checks.
 set eco_droute_iterations 36
 set eco_repair_droute_iterations 30
-set eco_keep_wires 0
-set eco_full_route 1
