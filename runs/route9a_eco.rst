@@ -62,3 +62,73 @@ clock leaf net. The global route again overflowed only in the capacity-0 gcell a
 antenna check after the route reads 931 nets over a rule (1,086 pins), against 523 on route9a's final
 database, since the diodes sit at the pins of the signed-off wires' violations and the whole block was
 routed anew.
+
+Repair on the routed wires: shift mode
+--------------------------------------
+
+``make eco`` then ran the shift-mode session of the repair on the routed wires (flow/eco_repair.tcl, flow of
+commit adef103) on that database. On the wires extracted with the corrected deck, shift-mode hold read
+-2.812 ns (TNS -525.883 ns) at 1,183 endpoints, most of them scan inputs (worst
+``u_sched.det1_lag[4]_reg/SCD``); function-mode setup and hold had been repaired on the estimate only in
+function mode. The banned delay buffers carried the shift-mode hold of the scan chains, which cross between
+registers of the clk_core tree with its 3.1 ns of skew at ss (route9a, ``make clock_tree``); the swap to
+``buf_1`` took that delay away, and the ECO's first repair did not look at shift mode. The repair met hold
+at +0.100 ns with 7,575 ``clkbuf_2`` hold buffers (area +1.3%; the tool's summary line reads "Inserted 76
+hold buffers", and the count here is from the database) and moved 15,817 cells, since the repair
+legalized the whole placement (79,674 cells) after its insertions; 16,402 nets were touched.
+
+The function-mode session would then have routed those 16,402 nets among the kept wires of the others.
+The ECO's first build, with 7,245 nets routed among kept wires, met 161,967 violations in its first
+iteration (runs/route9.rst), so the session was stopped after its start, to give the cores to the trial
+below.
+
+Trial sign-off of the fifth build's route
+-----------------------------------------
+
+To measure the ECO level at all, the fifth build's routed database went through the antenna session
+without a round and the ECO's final session (fill, corrected extraction) and GDS in a trial folder
+(``flow/antenna.tcl`` and ``flow/eco_final.tcl`` run by hand, ``make ... 6_final.gds``), without the repair
+on the routed wires, and ``signoff run signoff/yamba_acq_eco.toml -j 10 -D eco=<trial folder>`` judged it
+(not recorded; runs/yamba_acq_eco_trial_signoff.txt has the failing items). The flow's final report read
+setup -4.228 ns (TNS -433.905 ns) and hold -2.812 ns in function mode.
+
+SIGNOFF FAIL, 23 checks pass: lock, design, size, structure, bench, equiv, crossings, placement, coverage,
+grid, parasitics, corners, frozen (outline, pins, macros, clock gates and logic kept against route9a),
+power, constrained, sdc, exceptions, macros, ir, rtl, mutants, gatesim and goals. Failed:
+
+- routing, drc and lvs: the 13 router violations of the capped route (7 shorts and 2 spacing faults in the
+  checks, all in the 40 by 25 um area named above);
+- antenna: 931 nets;
+- slack at ss in function mode: setup -5.379 ns on 415 endpoints, hold -3.037 ns on 661, recovery -2.904 ns
+  on 85, removal -1.393 ns on 10; hold at tt -1.893 ns;
+- clocks: port-register skew at ss 2.441 ns on clk_core and 1.461 ns on clk_smp, clock-pin slew 215.5 ps at
+  tt;
+- electrical: 10,517 pins over the slew limit at ss (worst 10.53 ns at a diode) and 309 over capacitance;
+- record: no recorded sign-off of the ECO level (runs/signoff.csv has no row for it), since no ECO database
+  that ``make eco`` builds has been judged.
+
+The cause of most of the timing misses is the clock tree's wire. The route of the whole block routed the
+clock nets anew, and the clock nets' capacitance grew from 0.09 to 0.27 pF to up to 1.36 pF
+(``clkbuf_1_0_0_clknet_clk_core_near_gates`` 0.093 to 1.107 pF, ``clkbuf_1_1__f__30945_`` 0.269 to
+1.356 pF); the clock arrival at ``u_rst_core.stage[1]_reg`` went from 3.866 to 7.509 ns and at
+``u_sched.det1_lag[4]_reg`` from 6.320 to 10.640 ns at ss, and clk_core's setup skew from 3.768 to
+7.338 ns (``report_clock_skew`` on route9a's and the trial's final database and SPEF, read in a session by
+hand). The ECO keeps the clock tree, so it must keep the tree's wires as well. Why the global router gave the
+clock nets these routes was not found; the clock nets carry the same layer range and the trunk's wide-spacing
+rule as in the block's own global route.
+
+Sixth build: shift-mode hold before the route, clock wires kept
+---------------------------------------------------------------
+
+Flow of commit 7dad81a. The ECO runs in sessions of its own: the swaps, diodes and repair on the estimate in
+function mode (flow/eco.tcl, ``eco_placed``), shift-mode hold on the estimate (flow/eco_hold.tcl,
+``eco_held``), and the route of the whole block (flow/eco_route.tcl, ``eco_routed``), which takes every wire
+off before its global route and puts back the wires of the clock nets whose pins the ECO did not change.
+
+The first session repeated the fifth build's swaps and repair. Shift-mode hold on the estimate read
+-0.525 ns at 146 endpoints, and its repair met it at +0.050 ns with 756 buffers, against the 7,575 that the
+repair after the fifth build's route needed (clock wires of that route included); 1,375 nets were touched.
+The route kept the wires of 996 of the 1,075 clock nets, and its global route overflowed in 2 gcells of
+capacity 0. The detailed route started at 91,022 violations in its first iteration; it had not finished
+when this record was committed, and the repair on the routed wires, the final session and the sign-off
+follow it.

@@ -34,7 +34,7 @@ Figures come from the run named. The block's sign-off figures are from `signoff 
 | Six-bin search | 95,000 cycles | 78,508 (bench_search_cycles) |
 | Size | about 38,000 cells | 36,812 after synthesis at FFT_WIDTH 14 |
 
-The late kit update's level, `yamba_acq_eco`, has no measured figures yet. Its ECO on route9a (`make eco`, flow/eco.tcl) replaces the 1,004 delay buffers and the 1,674 drive-1 XOR and XNOR gates and repairs timing on its estimate (setup +0.022 ns, hold +0.050 ns), then routes the whole block again globally and in detail (runs/route9a_eco.rst). Its fifth build (flow of commit adef103) routed the block to 13 router violations in the 36 iterations that the flow allows; the repair on its routed wires, the antenna round, the final session and the GDS had not run when this state was committed, so it has no sign-off, hand-off views or own-script results. Before the ECO, route9a's own wires extracted with the corrected deck read setup -1.055 ns and hold +0.012 ns at the flow's slow and fast corners.
+The late kit update's level, `yamba_acq_eco`, has no figures from a database that `make eco` builds. Its ECO on route9a (`make eco`) replaces the 1,004 delay buffers and the 1,674 drive-1 XOR and XNOR gates, repairs timing on its estimate in function mode (setup +0.022 ns, hold +0.050 ns) and in shift mode, and routes the whole block again (runs/route9a_eco.rst). A trial sign-off of its fifth build's route, without the repair on the routed wires (`signoff run signoff/yamba_acq_eco.toml -D eco=<trial folder>`, runs/yamba_acq_eco_trial_signoff.txt), gave SIGNOFF FAIL with 23 checks passing, frozen (outline, pins, macros, clock gates) among them, and setup -5.379 ns, hold -3.037 ns, 931 antenna nets, 13 router violations and port skew of 2.441 ns at ss: that route had routed the clock nets anew, with up to 1.36 pF on nets of 0.09 to 0.27 pF. The sixth build (commit 7dad81a) keeps the clock nets' wires and repairs shift-mode hold before the route; its route had not finished when this state was committed. Before the ECO, route9a's own wires extracted with the corrected deck read setup -1.055 ns and hold +0.012 ns at the flow's slow and fast corners.
 
 ## Verification
 
@@ -60,7 +60,7 @@ Each miss below lists its attempts; runs/route9.rst has route9's, and the earlie
 - Antenna: 523 nets. Antennas are repaired on the global route's guides in five rounds; the detailed route leaves new ones. Attempts: a round after the detailed route in the routing session (route7, route8: stopped), in a session of its own (route8: 36,475 to 2,909 router violations in 40 minutes, stopped), and diodes at the violating pins of the detailed wires in the repair stage (route9c, route9d: stopped in the route). The ECO level carries the diodes.
 - Clocks: the clk_core tree misses its insertion and skew targets (6.479 and 3.103 ns at ss on the routed wires, `make clock_tree`); five tree structures were tried (runs/route6.rst to runs/route8.rst). Port-register skew misses on clk_smp (1.103 ns) and clk_core (0.956 ns at ss, 0.517 ns at tt), and one clock pin sees 172.9 ps at tt. route9b delays the early port registers with clock-buffer chains (flow/port_clocks.tcl on branch route9b: clk_core from 0.896 to 0.384 ns and clk_smp from 1.075 to 0.448 ns off their mean on the flow's estimate) and buffers that pin, but was stopped in its route to free the cores; the ECO keeps the clock tree frozen, so it cannot carry them.
 - Global route: two or three gcells of capacity 0 over the top edge of the north row overflow by one each, where the L5 macros' write-face pins are reached. The stage lets up to 20 such gcells through and reports each. Their cause is not found.
-- The late kit update. The scripts of the notice and the corrected deck, the banned-instance count, the ECO stages (`make eco`: swaps, repair on the estimate and a route of the whole block; repair on the routed wires in shift and function mode; antenna round; fill with the corrected extraction), signoff/yamba_acq_eco.toml and the ECO level's early run in CI are committed (runs/eco_scripts.rst). Three builds that routed the touched nets from an incremental global route did not reach a routed database (runs/route9.rst); the third stalled at 16,676 router violations because the touched nets, a fifth of the block, were routed round every other net's old guides. The ECO now routes the whole block globally with the flow's congestion iterations (one capacity-0 gcell over by one) and in detail from those guides: the fourth build went from 86,085 violations to 14 in its 30th iteration and 6 in its 58th, but its late iterations ran one worker for up to 30 minutes each and it was stopped; the fifth stops after 36 iterations and ended at 13 (runs/route9a_eco.rst). Its repair on the routed wires, which also repairs shift-mode hold after the swap of the delay buffers, its final session, its sign-off, hand-off views and own scripts had not run when this state was committed.
+- The late kit update. The scripts of the notice and the corrected deck, the banned-instance count, the ECO stages (`make eco`: swaps and repair on the estimate, shift-mode hold on the estimate, a route of the whole block that keeps the clock nets' wires, repair on the routed wires in shift and function mode, antenna round, fill with the corrected extraction), signoff/yamba_acq_eco.toml and the ECO level's early run in CI are committed (runs/eco_scripts.rst). Attempts, all on route9a (runs/route9.rst, runs/route9a_eco.rst): routes of only the touched nets among kept wires (161,967 router violations in the first iteration) or from an incremental global route (stalled at 16,676); a route of the whole block (86,085 violations down to 6 in 58 iterations, stopped when late iterations took up to 30 minutes each; capped at 36 iterations it ends at 13 in one 40 by 25 um area), whose repair on the routed wires met shift-mode hold of -2.812 ns at 1,183 endpoints and needed 7,575 buffers, and whose trial sign-off failed on timing because the clock nets were routed anew. The sixth build keeps the clock nets' wires and repairs shift-mode hold before the route; it was still routing when this state was committed, so the ECO level has no sign-off by the committed flow, no hand-off views and no own-script results, and signoff/pending lists the trial's misses.
 - Release 1.0 was not made. `make signoff` has never run as a whole from a clean checkout: the block's stages and the ECO were built stage by stage in build folders kept between sessions, and the flow from synthesis to the ECO's sign-off takes over five hours at 12 threads. The figures above come from those stage builds, at the commits named.
 - The locked limits give a planned size of 76,000 cells, twice the requirements' estimate. The locked file can't be mended here, so signoff/pending lists it and the project holds itself to 38,000.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
