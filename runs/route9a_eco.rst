@@ -129,6 +129,12 @@ The first session repeated the fifth build's swaps and repair. Shift-mode hold o
 -0.525 ns at 146 endpoints, and its repair met it at +0.050 ns with 756 buffers, against the 7,575 that the
 repair after the fifth build's route needed (clock wires of that route included); 1,375 nets were touched.
 The route kept the wires of 996 of the 1,075 clock nets, and its global route overflowed in 2 gcells of
-capacity 0. The detailed route started at 91,022 violations in its first iteration; it had not finished
-when this record was committed, and the repair on the routed wires, the final session and the sign-off
-follow it.
+capacity 0. The detailed route went from 91,022 violations in its first iteration to 175 in its 14th (about 80 minutes,
+part of them beside other runs):
+
+    91022, 59715, 50171, 19215, 8677, 5457, 3554, 2300, 1723, 1509, 977, 555, 204, 175
+
+against 86,085 to 160 in the fifth build's first 15 iterations. It had not finished when this record was
+committed; the repair on the routed wires, the final session, the sign-off, the hand-off views and the own
+scripts follow it. The ECO's diodes at the signed-off wires' antenna pins touch 79 clock nets, which this
+build routes anew with the signal nets; whether their routes grow as in the fifth build was not measured.

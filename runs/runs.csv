@@ -28,4 +28,4 @@ route9a-eco,76b5ca2,late kit ECO without long-net repair (router at 16676 violat
 route9a-eco,925387a,late kit ECO with a global route of the whole block (router stopped at 6 violations in its 58th iteration),0.022,0.000,0.050,1,6,
 route9a-eco,adef103,late kit ECO with a global route of the whole block and the route capped at 36 iterations (eco_routed),0.022,0.000,0.050,1,13,
 route9a-eco-trial,adef103,trial final session and GDS on the capped route without the repair on the routed wires (signoff FAIL: 23 pass),-4.228,-433.905,-2.812,1,13,
-route9a-eco,7dad81a,late kit ECO with shift-mode hold before the route and the clock nets' wires kept (route not finished at commit),0.022,0.000,0.050,2,,
+route9a-eco,7dad81a,late kit ECO with shift-mode hold before the route and the clock nets' wires kept (router at 175 violations in its 14th iteration at commit),0.022,0.000,0.050,2,175,
