@@ -34,7 +34,7 @@ Figures come from the run named. The block's sign-off figures are from `signoff 
 | Six-bin search | 95,000 cycles | 78,508 (bench_search_cycles) |
 | Size | about 38,000 cells | 36,812 after synthesis at FFT_WIDTH 14 |
 
-The late kit update's level, `yamba_acq_eco`, has no figures from a database that `make eco` builds. Its ECO on route9a (`make eco`) replaces the 1,004 delay buffers and the 1,674 drive-1 XOR and XNOR gates, repairs timing on its estimate in function mode (setup +0.022 ns, hold +0.050 ns) and in shift mode, and routes the whole block again (runs/route9a_eco.rst). A trial sign-off of its fifth build's route, without the repair on the routed wires (`signoff run signoff/yamba_acq_eco.toml -D eco=<trial folder>`, runs/yamba_acq_eco_trial_signoff.txt), gave SIGNOFF FAIL with 23 checks passing, frozen (outline, pins, macros, clock gates) among them, and setup -5.379 ns, hold -3.037 ns, 931 antenna nets, 13 router violations and port skew of 2.441 ns at ss: that route had routed the clock nets anew, with up to 1.36 pF on nets of 0.09 to 0.27 pF. The sixth build (commit 7dad81a) keeps the clock nets' wires and repairs shift-mode hold before the route; its route had not finished when this state was committed. Before the ECO, route9a's own wires extracted with the corrected deck read setup -1.055 ns and hold +0.012 ns at the flow's slow and fast corners.
+The late kit update's level, `yamba_acq_eco`, has no figures from a database that `make eco` builds. Its ECO on route9a (`make eco`) replaces the 1,004 delay buffers and the 1,674 drive-1 XOR and XNOR gates, repairs timing on its estimate in function mode (setup +0.022 ns, hold +0.050 ns) and in shift mode, and routes the whole block again (runs/route9a_eco.rst). A trial sign-off of its fifth build's route (flow of commit adef103), without the repair on the routed wires (`signoff run signoff/yamba_acq_eco.toml -D eco=<trial folder>`, runs/yamba_acq_eco_trial_signoff.txt), gave SIGNOFF FAIL with 23 checks passing, frozen (outline, pins, macros, clock gates) among them, and setup -5.379 ns, hold -3.037 ns, 931 antenna nets, 13 router violations and port skew of 2.441 ns at ss: that route had routed the clock nets anew, with up to 1.36 pF on nets of 0.09 to 0.27 pF. The sixth build (commit 7dad81a) keeps the clock nets' wires and repairs shift-mode hold before the route; its route had not finished when this state was committed. Before the ECO, route9a's own wires extracted with the corrected deck read setup -1.055 ns and hold +0.012 ns at the flow's slow and fast corners.
 
 ## Verification
 
