@@ -1,6 +1,8 @@
 .PHONY: signoff signoff-command signoff-command-eco eco-handoff eco-own-checks
 
 SIGNOFF_CORES ?= 8
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv (never in CI)
+SIGNOFF_FLAGS ?=
 SIGNOFF_DIR ?= build/signoff/yamba_acq
 SIGNOFF_ECO_DIR ?= build/signoff/yamba_acq_eco
 ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
@@ -19,10 +21,10 @@ signoff: $(B)/6_final.gds handoff eco eco-handoff
 	exit $$status
 
 signoff-command:
-	signoff run signoff/yamba_acq.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
+	signoff run signoff/yamba_acq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 signoff-command-eco:
-	signoff run signoff/yamba_acq_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_DIR)
+	signoff run signoff/yamba_acq_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_DIR)
 
 # hand-off views of the ECO level, with its SPEF from the corrected rules at every corner
 eco-handoff: eco
