@@ -129,12 +129,50 @@ The first session repeated the fifth build's swaps and repair. Shift-mode hold o
 -0.525 ns at 146 endpoints, and its repair met it at +0.050 ns with 756 buffers, against the 7,575 that the
 repair after the fifth build's route needed (clock wires of that route included); 1,375 nets were touched.
 The route kept the wires of 996 of the 1,075 clock nets, and its global route overflowed in 2 gcells of
-capacity 0. The detailed route went from 91,022 violations in its first iteration to 175 in its 14th (about 80 minutes,
-part of them beside other runs):
+capacity 0. The detailed route ran its 36 iterations in 1 h 52 min (on 9 to 12 cores beside route10) and ended at 7
+violations:
 
-    91022, 59715, 50171, 19215, 8677, 5457, 3554, 2300, 1723, 1509, 977, 555, 204, 175
+    91022, 59715, 50171, 19215, 8677, 5457, 3554, 2300, 1723, 1509, 977, 555, 204, 175, 164, 130, 91, 91,
+    42, 41, 41, 12, 11, 11, 11, 11, 11, 7, 7, 7, 7, 7, 7, 7, 7, 7
 
-against 86,085 to 160 in the fifth build's first 15 iterations. It had not finished when this record was
-committed; the repair on the routed wires, the final session, the sign-off, the hand-off views and the own
-scripts follow it. The ECO's diodes at the signed-off wires' antenna pins touch 79 clock nets, which this
-build routes anew with the signal nets; whether their routes grow as in the fifth build was not measured.
+The repair on the routed wires (flow/eco_repair.tcl, wires extracted with the corrected deck) then read, in
+shift mode, hold -0.299 ns (the fifth build: -2.812 ns), met at +0.100 ns with 385 buffers (708 nets
+touched); in function mode, setup -3.217 ns (TNS -117.090 ns) and hold -0.579 ns, repaired to +0.173 and
++0.100 ns on its estimate with 250 cells added, 177 resized and 104 moved (1,057 nets touched, 766 left to
+the router among the kept wires). That route ran its 30 iterations in 1 h 44 min and ended at 17 violations
+(11 shorts and 6 spacing faults on met1 and met2, all at x 765 to 782 um and y 1,339 to 1,349 um, the area
+where the fifth build's route had ended):
+
+    33089, 15952, 13891, 5518, 2881, 1751, 1015, 893, 686, 677, 235, 171, 140, 139, 138, 138, 131, 131,
+    76, 54, 43, 41, 41, 41, 41, 41, 36, 36, 17, 17
+
+The antenna session (no round) read 882 nets over a rule, and the final session's extraction with the
+corrected deck read setup -0.582 ns (TNS -0.701 ns) and hold +0.070 ns. The banned-instance count passed: no
+banned cell among the 459,377 instances of the final database. ``make eco`` ended with rc 0.
+
+Sign-off of the sixth build
+---------------------------
+
+``make signoff-command-eco SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` on the database that ``make eco`` built
+(flow of commit 7dad81a, run at commit ec61a40; the figures are in runs/signoff.csv; the failing items in
+runs/yamba_acq_eco_signoff.txt): SIGNOFF FAIL, with 23 checks passing, frozen
+(outline, pins, macros, clock gates and logic kept against route9a), equiv, bench, gatesim, mutants, power,
+ir, crossings, sdc and constrained among them. It failed only on the pending row for the missing record
+(removed since, as the run wrote the record); open were routing, drc and lvs (16 router violations, 6 m1.2
+spacing faults and 5 shorts, all in the area named above), antenna (882 nets), slack at ss (setup -0.671 ns
+on 19 endpoints, the L1 surface SRAM's read path that route9a already missed; hold -0.297 ns on 8, from
+``smp_l1_data[0]``; recovery -0.140 ns on 10), clocks (port-register skew 1.487 ns on clk_smp and 1.159 ns
+on clk_core at ss, one clock pin at 194.9 ps at tt) and electrical (10,751 pins over the slew limit and 136
+over capacitance at ss). Against the trial of the fifth build, setup went from -5.379 to -0.671 ns, hold
+from -3.037 to -0.297 ns and recovery from -2.904 to -0.140 ns, removal passes, and clk_core's port skew
+went from 2.441 to 1.159 ns: keeping the clock nets' wires and repairing shift-mode hold before the route
+did what they were for. The block's layout has since moved to route10 (runs/route10.rst), so this ECO
+level rests on route9a, and ``make eco`` on the current flow builds it anew on route10.
+
+The own scripts on the ECO level (``make eco-own-checks`` on the hand-off SPEF from the corrected rules, after
+``make eco-handoff``): four-state, idle power (10.7%) and utilization (46.0%) pass, and the clock tree fails
+as the block's does (the ECO keeps the tree). The scan shift failed first: the tracer ended five chains after
+38 to 185 flops, since the ECO's hold repair put 19 buffers in a row (18 ``clkbuf_2`` and one ``buf_1``)
+between ``u_sync_core_smp.stage[1]_reg`` and the next flop of chain 0, and the tracer looked at most 16
+cells deep. With a limit of 64 (scripts/scan_trace.tcl) every chain traces 563 or 564 flops, and the shift
+passes on all eight chains.

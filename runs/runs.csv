@@ -29,3 +29,5 @@ route9a-eco,925387a,late kit ECO with a global route of the whole block (router 
 route9a-eco,adef103,late kit ECO with a global route of the whole block and the route capped at 36 iterations (eco_routed),0.022,0.000,0.050,1,13,
 route9a-eco-trial,adef103,trial final session and GDS on the capped route without the repair on the routed wires (signoff FAIL: 23 pass),-4.228,-433.905,-2.812,1,13,
 route9a-eco,7dad81a,late kit ECO with shift-mode hold before the route and the clock nets' wires kept (router at 175 violations in its 14th iteration at commit),0.022,0.000,0.050,2,175,
+route9a-eco,7dad81a,late kit ECO sixth build (make eco): route of the whole block 7 violations; repair route 17; final extraction with the corrected deck,-0.582,-0.701,0.070,2,17,
+route9a-eco,7dad81a,signoff run (ss; recorded at commit ec61a40),-0.671,-3.149,-0.297,2,16,493562

@@ -39,10 +39,12 @@ proc scan_stage_kind {master} {
 }
 
 # the nearest scan elements that a net reaches through buffers and inverters, each as {kind object inverters}
-# with kind flop (at SCD), latch (a lockup latch at D) or out (a scan output)
+# with kind flop (at SCD), latch (a lockup latch at D) or out (a scan output). Up to 64 cells deep: the late
+# kit ECO's hold repair on route9a put 19 buffers in a row between u_sync_core_smp.stage[1]_reg and the
+# next flop of chain 0, and a limit of 16 ended five chains there.
 proc scan_next {net} {
   set level [list [list $net {}]]
-  for {set depth 0} {$depth < 16 && [llength $level]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $level]} {incr depth} {
     set found {}
     set next_level {}
     foreach entry $level {
