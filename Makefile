@@ -58,9 +58,9 @@ $(B)/keys/groute: $(B)/7_hold.odb FORCE
 $(B)/keys/droute: $(B)/8_groute.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(FLOW_DIR)/droute.tcl
 $(B)/keys/shift: $(B)/9_droute.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/port_clocks.tcl $(BLOCK_DIR)/repair.tcl
 $(B)/keys/route_repair: $(B)/9_shift.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/port_clocks.tcl $(BLOCK_DIR)/repair.tcl
 $(B)/keys/antenna: $(B)/9_repair.odb FORCE
 	@STAGE_SETTINGS="$(if $(ANTENNA_ROUNDS),ANTENNA_ROUNDS=$(ANTENNA_ROUNDS))" $(KEY) $@ $< $(COMMON) $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/eco_lib.tcl
 $(B)/keys/final: $(B)/9_antenna.odb FORCE

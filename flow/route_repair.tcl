@@ -8,6 +8,8 @@
 # again from the guides (flow/eco_lib.tcl).
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
+source $::env(FLOW_DIR)/port_clocks.tcl
+source $::env(BLOCK_DIR)/repair.tcl
 
 set mode $::env(MODE)
 set from [dict get {shift 9_droute func 9_shift} $mode]
@@ -50,6 +52,20 @@ report_stage ${name}_start
 utl::info FLW 6 "${name}_start worst hold slack: [format %.3f [worst_slack -min]]"
 
 record_start
+# The shift session goes first, so the port registers' clock chains and the buffers at slow clock pins are
+# in place before either session repairs hold (flow/port_clocks.tcl). Their bounds are the function mode's.
+if {$mode eq "shift"} {
+  set balanced [balance_port_registers [port_clock_bounds constraints/func.sdc] $port_clock_buffer \
+    $port_clock_fill $port_clock_step $port_clock_rounds $build_dir/$name.spef]
+  set sharpened [sharpen_clock_pins $clock_pin_slew_limit $clock_pin_buffer]
+  utl::info FLW 63 "$balanced buffers ahead of port registers, $sharpened at slow clock pins"
+  if {$balanced + $sharpened} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build_dir/$name.spef
+    }
+  }
+}
 if {$mode eq "func"} {
   repair_design
   # No buffer removal: removing a buffer merges the global routes of its two nets, and a net whose route was
