@@ -8,6 +8,9 @@
 # again from the guides (flow/eco_lib.tcl).
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
+source $::env(FLOW_DIR)/port_clocks.tcl
+source $::env(BLOCK_DIR)/route_repair.tcl
+source $::env(FLOW_DIR)/buffer_chains.tcl
 
 set mode $::env(MODE)
 set from [dict get {shift 9_droute func 9_shift} $mode]
@@ -21,6 +24,14 @@ read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 placement_padding
+
+# Detoured buffer chains go before the function session's extraction, so that their joined nets have no wire
+# and the repair below buffers them on the placement's estimate (flow/buffer_chains.tcl).
+if {$mode eq "func"} {
+  set chain_buffers [detoured_chains $route_repair_chain_ratio $route_repair_chain_excess \
+    $report_dir/${name}_chains.txt]
+  utl::info FLW 83 "[remove_chains $chain_buffers] buffers of detoured chains removed"
+}
 
 define_process_corner -ext_model_index 0 nominal
 extract_spef $platform_dir/rcx_patterns.rules $build_dir/$name.spef
@@ -50,6 +61,20 @@ report_stage ${name}_start
 utl::info FLW 6 "${name}_start worst hold slack: [format %.3f [worst_slack -min]]"
 
 record_start
+# The shift session goes first, so the port registers' clock chains and the buffers at slow clock pins are
+# in place before either session repairs hold (flow/port_clocks.tcl). Their bounds are the function mode's.
+if {$mode eq "shift"} {
+  set balanced [balance_port_registers [port_clock_bounds constraints/func.sdc] $port_clock_buffer \
+    $port_clock_fill $port_clock_step $port_clock_rounds $build_dir/$name.spef]
+  set sharpened [sharpen_clock_pins $clock_pin_slew_limit $clock_pin_buffer]
+  utl::info FLW 63 "$balanced buffers ahead of port registers, $sharpened at slow clock pins"
+  if {$balanced + $sharpened} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build_dir/$name.spef
+    }
+  }
+}
 if {$mode eq "func"} {
   repair_design
   # No buffer removal: removing a buffer merges the global routes of its two nets, and a net whose route was
