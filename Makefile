@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -exit
 COMMON := $(FLOW_DIR)/common.tcl $(BLOCK_DIR)/setup.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place repair legal cts hold groute droute route_repair antenna route gds groute_trial report picture picture_routed ci check_floorplan check_floorplan_test check_floorplan_tree_test clean_flow FORCE
+.PHONY: all synth floorplan pdn place repair legal cts hold groute droute route_repair route_eco antenna route gds groute_trial report picture picture_routed ci check_floorplan check_floorplan_test check_floorplan_tree_test clean_flow FORCE
 all: legal
 
 synth: $(B)/1_synth.v
@@ -29,6 +29,7 @@ hold: $(B)/7_hold.odb
 groute: $(B)/8_groute.odb
 droute: $(B)/9_droute.odb
 route_repair: $(B)/9_repair.odb
+route_eco: $(B)/9_eco.odb
 antenna: $(B)/9_antenna.odb
 route: $(B)/6_final.odb
 gds: $(B)/6_final.gds
@@ -61,7 +62,10 @@ $(B)/keys/shift: $(B)/9_droute.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/buffer_chains.tcl $(BLOCK_DIR)/route_repair.tcl
 $(B)/keys/route_repair: $(B)/9_shift.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/buffer_chains.tcl $(BLOCK_DIR)/route_repair.tcl
-$(B)/keys/antenna: $(B)/9_repair.odb FORCE
+$(B)/keys/route_eco: $(B)/9_repair.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/eco_lib.tcl $(BLOCK_DIR)/route_repair.tcl $(BLOCK_DIR)/route_eco.tcl \
+	  $(foreach rc,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre)
+$(B)/keys/antenna: $(B)/9_eco.odb FORCE
 	@STAGE_SETTINGS="$(if $(ANTENNA_ROUNDS),ANTENNA_ROUNDS=$(ANTENNA_ROUNDS))" $(KEY) $@ $< $(COMMON) $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/eco_lib.tcl
 $(B)/keys/final: $(B)/9_antenna.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/final.tcl
@@ -104,13 +108,18 @@ $(B)/9_repair.odb: $(B)/keys/route_repair
 	@mkdir -p $(B)/logs
 	MODE=func $(OPENROAD) $(FLOW_DIR)/route_repair.tcl > $(B)/logs/9_repair.log 2>&1 || (tail -20 $(B)/logs/9_repair.log; exit 1)
 	@grep -e FLW-0002 -e FLW-0006 $(B)/logs/9_repair.log || true
+# timing ECO on the routed wires, extracted with the kit's maximum and minimum rules
+$(B)/9_eco.odb: $(B)/keys/route_eco
+	@mkdir -p $(B)/logs
+	$(OPENROAD) $(FLOW_DIR)/route_eco.tcl > $(B)/logs/9_eco.log 2>&1 || (tail -20 $(B)/logs/9_eco.log; exit 1)
+	@grep -e FLW-0002 -e FLW-0006 $(B)/logs/9_eco.log || true
 # The antenna round after the repair (flow/antenna.tcl) is left out by default: its incremental global route
 # on the routed database counts the standing wires as blockages and sends the diodes' nets round the block's
 # edges, as the repair stage's did in route8 (runs/route8.rst). ANTENNA_ROUNDS=1 runs it; an empty value takes
 # the block setup's route_repair_antenna_rounds.
 $(B)/9_antenna.odb: $(B)/keys/antenna
 	@mkdir -p $(B)/logs
-	$(if $(ANTENNA_ROUNDS),ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)) $(OPENROAD) $(FLOW_DIR)/antenna.tcl > $(B)/logs/9_antenna.log 2>&1 \
+	ANTENNA_FROM=9_eco ANTENNA_TO=9_antenna $(if $(ANTENNA_ROUNDS),ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)) $(OPENROAD) $(FLOW_DIR)/antenna.tcl > $(B)/logs/9_antenna.log 2>&1 \
 		|| (tail -20 $(B)/logs/9_antenna.log; exit 1)
 	@grep -e FLW-0051 -e FLW-0053 $(B)/logs/9_antenna.log || true
 $(B)/6_final.odb: $(B)/keys/final
