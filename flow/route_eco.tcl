@@ -36,6 +36,11 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/${name}_$corner.spef
 }
+# The port budgets count from the mean clock arrival at the registers, which the SDC takes when it is read
+# ('signoff help timing'). Read before the parasitics, it took another reference register than sign-off
+# does: route10's first 9_eco read hold +0.033 ns where sign-off read -0.031 ns at ss, from scan_in[6] to
+# u_regs.u_res_fifo.entry[2][34]_reg/SCD, counted from u_sched.l1_epoch[15]_reg's clock (runs/route10.rst).
+read_sdc constraints/func.sdc
 report_stage ${name}_start
 utl::info FLW 6 "${name}_start worst hold slack: [format %.3f [worst_slack -min]]"
 
