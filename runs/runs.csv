@@ -29,3 +29,8 @@ route9a-eco,925387a,late kit ECO with a global route of the whole block (router 
 route9a-eco,adef103,late kit ECO with a global route of the whole block and the route capped at 36 iterations (eco_routed),0.022,0.000,0.050,1,13,
 route9a-eco-trial,adef103,trial final session and GDS on the capped route without the repair on the routed wires (signoff FAIL: 23 pass),-4.228,-433.905,-2.812,1,13,
 route9a-eco,7dad81a,late kit ECO with shift-mode hold before the route and the clock nets' wires kept (router at 175 violations in its 14th iteration at commit),0.022,0.000,0.050,2,175,
+route10,5f7b7eb,repair with detoured buffer chains taken out and port-register clock chains; final extraction,-0.143,-0.143,0.051,,0,
+route10,5f7b7eb,signoff run (ss; not recorded; 6 endpoints miss setup),-0.342,-1.049,-0.023,,0,
+route10,6394d2f,timing ECO on the kit's maximum and minimum extraction (9_eco); signoff run (ss; superseded),0.012,,-0.031,,0,462868
+route10,4594645,9_eco with the SDC read again after the parasitics; final extraction,0.139,0.000,0.095,,0,
+route10,4594645,signoff run (ss; recorded),0.011,,0.100,,0,462878

@@ -5,17 +5,17 @@ yamba_acq,bench_idle_start_ns,721
 yamba_acq,bench_search_cycles,78508
 yamba_acq,bench_search_end_ns,7.07329e+06
 yamba_acq,bench_search_start_ns,6.11407e+06
-yamba_acq,cell_area_um2,466549
+yamba_acq,cell_area_um2,462878
 yamba_acq,core_area_um2,5.79227e+06
 yamba_acq,die_area_um2,5.89584e+06
 yamba_acq,die_aspect_ratio,1.39433
 yamba_acq,excepted_endpoints,3348
 yamba_acq,exceptions,20
-yamba_acq,hold_slack_ns,0.089529
+yamba_acq,hold_slack_ns,0.100035
 yamba_acq,max_delays_ns,96.632
 yamba_acq,period_ns,12.218
-yamba_acq,power_mw,85.0667
-yamba_acq,setup_slack_ns,-1.03768
+yamba_acq,power_mw,84.6822
+yamba_acq,setup_slack_ns,0.010994
 yamba_acq,synth_cells,36812
 yamba_acq,timed_endpoints,20811
-yamba_acq,wire_length_um,5.93245e+06
+yamba_acq,wire_length_um,5.83666e+06
