@@ -89,12 +89,22 @@ $(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/keys/eco_repair
 		|| (tail -20 $(ECO_DIR)/logs/eco_repair.log; exit 1)
 	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/eco_repair.log || true
 
+# the timing ECO on the routed wires, extracted with the corrected maximum and minimum rules as sign-off's ss
+# and ff corners of this level do (flow/eco_timing.tcl)
+$(ECO_DIR)/keys/eco_timing: $(ECO_DIR)/eco_repair.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl $(BLOCK_DIR)/eco.tcl \
+	  $(BLOCK_DIR)/eco_timing.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
+$(ECO_DIR)/eco_timing.odb: $(ECO_DIR)/keys/eco_timing
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl > $(ECO_DIR)/logs/eco_timing.log 2>&1 \
+		|| (tail -20 $(ECO_DIR)/logs/eco_timing.log; exit 1)
+	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/eco_timing.log || true
+
 # the antenna round and the final session
-$(ECO_DIR)/keys/eco_final: $(ECO_DIR)/eco_repair.odb FORCE
+$(ECO_DIR)/keys/eco_final: $(ECO_DIR)/eco_timing.odb FORCE
 	@STAGE_SETTINGS="ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)" $(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/antenna.tcl \
 	  $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_final.tcl $(BLOCK_DIR)/eco.tcl $(ECO_CORRECTED)
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/keys/eco_final
-	BUILD_DIR=$(ECO_DIR) ANTENNA_FROM=eco_repair ANTENNA_TO=eco_antenna ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(OPENROAD) $(FLOW_DIR)/antenna.tcl \
+	BUILD_DIR=$(ECO_DIR) ANTENNA_FROM=eco_timing ANTENNA_TO=eco_antenna ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(OPENROAD) $(FLOW_DIR)/antenna.tcl \
 		> $(ECO_DIR)/logs/eco_antenna.log 2>&1 || (tail -20 $(ECO_DIR)/logs/eco_antenna.log; exit 1)
 	@grep -e FLW-0051 -e FLW-0053 $(ECO_DIR)/logs/eco_antenna.log || true
 	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_final.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 \

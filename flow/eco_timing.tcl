@@ -1,0 +1,62 @@
+# Timing ECO of the late kit update's ECO on its routed database after the repair (flow/eco_repair.tcl), in a
+# session of its own, as the block's stage 9_eco does (flow/route_eco.tcl). The repair extracts with the
+# corrected platform rules (one nominal deck for both corners); sign-off's corners of the ECO level read the
+# kit's maximum, nominal and minimum rules with the update's 10% on met1 to met4. This session extracts the
+# slow corner with the corrected maximum rules and the fast corner with the corrected minimum rules, reads the
+# SDC again after the parasitics, so that the port budgets count from the same mean clock arrival as
+# sign-off's, repairs setup and hold with the banned cells left out, places only new and changed cells with
+# every other cell locked, and routes only the touched nets among the kept wires of the others.
+source $::env(FLOW_DIR)/common.tcl
+source $::env(BLOCK_DIR)/eco.tcl
+source $::env(BLOCK_DIR)/eco_timing.tcl
+source $::env(FLOW_DIR)/eco_lib.tcl
+source $::env(FLOW_DIR)/eco_kit.tcl
+set kit_eco $::env(ECO_KIT)
+
+set from eco_repair
+set name eco_timing
+set eco_max_displacement $route_repair_displacement
+
+read_db $build_dir/$from.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $kit_eco/setRC.tcl
+
+# banned cells (flow/eco_kit.tcl)
+set banned [read_banned $kit_eco/banned_cells.txt]
+set_dont_use [concat $dont_use [dict keys $banned]]
+placement_padding
+
+define_process_corner -ext_model_index 0 slow
+extract_spef $kit_eco/rules.openrcx.sky130A.max.calibre $build_dir/${name}_slow.spef
+extract_spef $kit_eco/rules.openrcx.sky130A.min.calibre $build_dir/${name}_fast.spef
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $groute_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+start_incremental_route [lift_wires]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/${name}_$corner.spef
+}
+read_sdc constraints/func.sdc
+report_stage ${name}_start
+utl::info FLW 6 "${name}_start worst hold slack: [format %.3f [worst_slack -min]]"
+
+record_start
+repair_timing -setup -setup_margin $eco_timing_setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_timing_hold_margin -repair_tns 100
+set chained [hold_chains $eco_delay_buffer $eco_timing_hold_margin $route_repair_chain_rounds \
+  $route_repair_setup_reserve eco_timing_hold]
+utl::info FLW 44 "$chained buffers in hold chains"
+report_stage ${name}_repaired
+utl::info FLW 6 "${name}_repaired worst hold slack: [format %.3f [worst_slack -min]]"
+
+place_changed $banned
+set touched [touched_nets $report_dir/${name}_moved.txt]
+check_clock_gates
+unroute $touched
+reroute $name $eco_repair_droute_iterations 0 $route_repair_keep_wires 0 $touched
+
+write_stage $name

@@ -1,0 +1,5 @@
+# Settings of the late kit update's timing ECO after its repair (flow/eco_timing.tcl), on the routed wires
+# extracted with the corrected maximum and minimum rules: setup and hold margins (ns) at the slow and fast
+# corners, as the block's stage 9_eco uses (flow/yamba_acq/route_eco.tcl).
+set eco_timing_setup_margin 0.1
+set eco_timing_hold_margin 0.1
