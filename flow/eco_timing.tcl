@@ -28,35 +28,54 @@ set banned [read_banned $kit_eco/banned_cells.txt]
 set_dont_use [concat $dont_use [dict keys $banned]]
 placement_padding
 
+# Each round extracts the routed wires, repairs on them and routes the touched nets again. A touched net can
+# come back from its route longer than its estimate (route10's ECO: u_combine.front_l1_power[8], 5,941 um of
+# guides for a box of 306 um, and setup -0.869 ns at sign-off's ss corner after one round, against +0.102 ns
+# on the repair's estimate), so the next round repairs it on its routed wires. The rounds end when a round's
+# extraction reads setup and hold within the margins' reach, or after eco_timing_rounds.
 define_process_corner -ext_model_index 0 slow
-extract_spef $kit_eco/rules.openrcx.sky130A.max.calibre $build_dir/${name}_slow.spef
-extract_spef $kit_eco/rules.openrcx.sky130A.min.calibre $build_dir/${name}_fast.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $groute_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-start_incremental_route [lift_wires]
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/${name}_$corner.spef
+for {set round 0} {$round <= $eco_timing_rounds} {incr round} {
+  set tag ${name}_$round
+  extract_spef $kit_eco/rules.openrcx.sky130A.max.calibre $build_dir/${tag}_slow.spef
+  extract_spef $kit_eco/rules.openrcx.sky130A.min.calibre $build_dir/${tag}_fast.spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/${tag}_$corner.spef
+  }
+  read_sdc constraints/func.sdc
+  report_stage ${tag}_start
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  utl::info FLW 6 "${tag}_start worst hold slack: [format %.3f $hold]"
+  if {$round == $eco_timing_rounds || ($setup >= 0 && $hold >= 0 && $round > 0)} {
+    break
+  }
+  # The wires come off for the incremental global route, and the parasitics are read again after it starts.
+  start_incremental_route [lift_wires]
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/${tag}_$corner.spef
+  }
+  read_sdc constraints/func.sdc
+
+  record_start
+  repair_timing -setup -setup_margin $eco_timing_setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_timing_hold_margin -repair_tns 100
+  set chained [hold_chains $eco_delay_buffer $eco_timing_hold_margin $route_repair_chain_rounds \
+    $route_repair_setup_reserve eco_timing_${round}_hold]
+  utl::info FLW 44 "$chained buffers in hold chains"
+  report_stage ${tag}_repaired
+  utl::info FLW 6 "${tag}_repaired worst hold slack: [format %.3f [worst_slack -min]]"
+
+  place_changed $banned
+  set touched [touched_nets $report_dir/${tag}_moved.txt]
+  check_clock_gates
+  unroute $touched
+  reroute $tag $eco_repair_droute_iterations 0 $route_repair_keep_wires 0 $touched
 }
-read_sdc constraints/func.sdc
-report_stage ${name}_start
-utl::info FLW 6 "${name}_start worst hold slack: [format %.3f [worst_slack -min]]"
-
-record_start
-repair_timing -setup -setup_margin $eco_timing_setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_timing_hold_margin -repair_tns 100
-set chained [hold_chains $eco_delay_buffer $eco_timing_hold_margin $route_repair_chain_rounds \
-  $route_repair_setup_reserve eco_timing_hold]
-utl::info FLW 44 "$chained buffers in hold chains"
-report_stage ${name}_repaired
-utl::info FLW 6 "${name}_repaired worst hold slack: [format %.3f [worst_slack -min]]"
-
-place_changed $banned
-set touched [touched_nets $report_dir/${name}_moved.txt]
-check_clock_gates
-unroute $touched
-reroute $name $eco_repair_droute_iterations 0 $route_repair_keep_wires 0 $touched
 
 write_stage $name

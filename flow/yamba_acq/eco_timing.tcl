@@ -3,3 +3,5 @@
 # corners, as the block's stage 9_eco uses (flow/yamba_acq/route_eco.tcl).
 set eco_timing_setup_margin 0.1
 set eco_timing_hold_margin 0.1
+# Rounds of extraction, repair and route; a last extraction follows the last round.
+set eco_timing_rounds 3
