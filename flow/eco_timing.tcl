@@ -11,6 +11,18 @@ source $::env(BLOCK_DIR)/eco.tcl
 source $::env(BLOCK_DIR)/eco_timing.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/eco_kit.tcl
+source $::env(FLOW_DIR)/guide_boxes.tcl
+
+# The route of the touched nets (reroute, flow/eco_lib.tcl) counts the detours of its global route; here it
+# also gives the detoured nets guides within their pins' boxes (flow/guide_boxes.tcl).
+rename detours count_detours
+proc detours {touched} {
+  global eco_timing_box_ratio eco_timing_box_excess eco_timing_box_margin signal_layers
+  count_detours $touched
+  lassign [split $signal_layers -] first last
+  set replaced [box_guides $touched $eco_timing_box_ratio $eco_timing_box_excess $eco_timing_box_margin $first $last]
+  utl::info FLW 72 "$replaced touched nets get guides within their boxes"
+}
 set kit_eco $::env(ECO_KIT)
 
 set from eco_repair

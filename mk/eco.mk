@@ -92,8 +92,8 @@ $(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/keys/eco_repair
 # the timing ECO on the routed wires, extracted with the corrected maximum and minimum rules as sign-off's ss
 # and ff corners of this level do (flow/eco_timing.tcl)
 $(ECO_DIR)/keys/eco_timing: $(ECO_DIR)/eco_repair.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl $(BLOCK_DIR)/eco.tcl \
-	  $(BLOCK_DIR)/eco_timing.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/guide_boxes.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl \
+	  $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco_timing.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
 $(ECO_DIR)/eco_timing.odb: $(ECO_DIR)/keys/eco_timing
 	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl > $(ECO_DIR)/logs/eco_timing.log 2>&1 \
 		|| (tail -20 $(ECO_DIR)/logs/eco_timing.log; exit 1)

@@ -5,3 +5,8 @@ set eco_timing_setup_margin 0.1
 set eco_timing_hold_margin 0.1
 # Rounds of extraction, repair and route; a last extraction follows the last round.
 set eco_timing_rounds 3
+# Touched nets whose guides run over this many times their pins' box and more than this many um get guides
+# over that box, grown by the margin (um), on every signal layer (flow/guide_boxes.tcl).
+set eco_timing_box_ratio 3
+set eco_timing_box_excess 300
+set eco_timing_box_margin 10
