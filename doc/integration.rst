@@ -187,7 +187,7 @@ Hand-off views
      - ``yamba_acq.sdc``
      - Function-mode constraints after the clock tree, with propagated clocks.
 
-The platform has one set of extraction rules, at nominal, and the three SPEF files therefore hold the same parasitics. A corner can be given its own rules file with ``HANDOFF_RULES_<corner>``.
+Each corner's SPEF is extracted with the rules that sign-off takes at that corner: the kit's maximum rules at ``ss_100C_1v60``, its nominal rules at ``tt_025C_1v80`` and its minimum rules at ``ff_n40C_1v95``, and for the ECO level the same rules with the late kit update's 10% on the capacitance of met1 to met4. A corner can be given another rules file with ``HANDOFF_RULES_<corner>``.
 
 Each Liberty model is written in a session that holds only its corner, with the cell library of that corner and its own SPEF, because with several corners loaded the fast model takes the slow clock-to-output times. The model holds the setup and hold arcs of each input against its clock, the clock-to-output arcs and the minimum and maximum insertion delay of each clock. It is written from ``yamba_acq.sdc`` without the driving cells of the ports, since the chip's own drivers are timed at the top. The on-chip-variation derates of the block (5% on cells and wires, 10% on the SRAM macros) are part of the arcs, and the chip must not derate them again. ``scan_en`` and ``test_mode`` are held low and have no arcs, and neither has an input that the block does not read. A reset port has setup arcs only, because its removal check is cut.
 

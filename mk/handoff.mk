@@ -4,7 +4,12 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_CELL_LIBS ?= $(KIT)/sky130_fd_sc_hd/lib
 HANDOFF_SRAM_LIBS := $(wildcard $(KIT)/sky130_sram_macros/lib/sky130_sram_*_TT_1p8V_25C.lib)
 
-# The platform has one set of extraction rules, so every corner takes it unless HANDOFF_RULES_<corner> names another.
+# Each corner takes the kit's extraction rules that sign-off takes at it (maximum at ss, nominal at tt, minimum
+# at ff), unless HANDOFF_RULES_<corner> names others; HANDOFF_RULES is for a corner without rules of its own.
+KIT_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+HANDOFF_RULES_ss_100C_1v60 ?= $(KIT_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+HANDOFF_RULES_tt_025C_1v80 ?= $(KIT_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+HANDOFF_RULES_ff_n40C_1v95 ?= $(KIT_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 HANDOFF_RULES ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 handoff_rules = $(or $(HANDOFF_RULES_$(1)),$(HANDOFF_RULES))
 

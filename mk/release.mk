@@ -29,7 +29,9 @@ signoff-command-eco:
 # hand-off views of the ECO level, with its SPEF from the corrected rules at every corner
 eco-handoff: eco
 	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(ECO_DIR)/6_final.odb HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-	  HANDOFF_RULES=$(ECO_KIT)/$(notdir $(ECO_PLATFORM_RULES))
+	  HANDOFF_RULES_ss_100C_1v60=$(ECO_KIT)/rules.openrcx.sky130A.max.calibre \
+	  HANDOFF_RULES_tt_025C_1v80=$(ECO_KIT)/rules.openrcx.sky130A.nom.calibre \
+	  HANDOFF_RULES_ff_n40C_1v95=$(ECO_KIT)/rules.openrcx.sky130A.min.calibre
 
 # The scan chains and the starting utilization of the ECO level are those of the block, which the ECO keeps.
 eco-own-checks:

@@ -36,3 +36,8 @@ route10,5f7b7eb,signoff run (ss; not recorded; 6 endpoints miss setup),-0.342,-1
 route10,6394d2f,timing ECO on the kit's maximum and minimum extraction (9_eco); signoff run (ss; superseded),0.012,,-0.031,,0,462868
 route10,4594645,9_eco with the SDC read again after the parasitics; final extraction,0.139,0.000,0.095,,0,
 route10,4594645,signoff run (ss; recorded),0.011,,0.100,,0,462878
+route10-eco,9d0fa08,late kit ECO on route10 (make eco): route of the whole block 2 violations; repair route 0; final extraction with the corrected deck,-0.146,-2.953,0.095,1,0,
+route10-eco,9d0fa08,signoff run (ss; recorded; no timing stage),-0.723,-3.905,0.059,1,0,489895
+route10-eco,05ccd8d,timing stage eco_timing in one round; final extraction with the corrected deck,0.064,0.000,0.057,1,0,
+route10-eco,05ccd8d,signoff run (ss; not recorded; recovery passes),-0.869,-2.236,,1,0,
+route10-eco,f9d8c54,eco_timing in three rounds; final extraction with the corrected deck,0.150,0.000,0.058,1,0,
