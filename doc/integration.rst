@@ -84,13 +84,15 @@ In shift mode the three clocks must come from one tester source. In function mod
      - 4 ns
      - clk_core, shift mode
 
-The minimum delay is zero on every port. The budgets of the sample, AHB and interrupt ports apply in function mode. Every budget is counted from the mean arrival of the clock at the port registers of the block, not from the clock pin. The Liberty model gives the arcs from the clock pins with the insertion delay of the block included, and the chip times the interface from that model. The block bounds every path from a reset port at one period of the clock of its domain. ``scan_en`` and ``test_mode`` are static in function mode.
+The minimum delay is zero on every port. The budgets of the sample, AHB and interrupt ports apply in function mode. Every budget is counted from the mean arrival of the clock at the registers of the block, not from the clock pin. The Liberty model gives the arcs from the clock pins with the insertion delay of the block included, and the chip times the interface from that model. The block bounds every path from a reset port at one period of the clock of its domain. ``scan_en`` and ``test_mode`` are static in function mode.
 
-Clock insertion. The mean clock arrival at the port registers of each clock, from ``signoff run`` on
+Clock insertion. The mean clock arrival at the registers of each clock, from ``signoff run`` on
 route10 (flow of commit 4594645, sign-off's extraction at each corner, function mode; shift mode reads the
 same figures). The port budgets count from these arrivals; the insertion delay over all sinks of clk_core is
-larger (6.403 ns at ss at its latest register, ``make clock_tree``). The ECO keeps the clock tree; its
-build on route9a, the previous layout, read 4.334 ns for clk_core and 4.481 ns for clk_smp at ss.
+larger (6.512 ns at ss at its latest register, ``make clock_tree`` in release 1.0's run). The ECO keeps the
+clock tree; in release 1.0's run its registers nearest the mean arrive at 4.384, 2.438 and 1.588 ns on
+clk_core, 4.143, 2.285 and 1.495 ns on clk_smp and 3.295, 1.810 and 1.193 ns on clk_ahb at ss, tt and ff
+(corrected extraction).
 
 .. list-table::
    :header-rows: 1

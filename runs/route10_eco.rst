@@ -106,3 +106,22 @@ gave 7,504,253 um of global wire and 599 nets with guides over three times their
 iterations, 6,791,463 um and 221 nets, with a total overflow of 6,570 left; with none, 5,754,034 um and 122
 nets (net2459: 2,332 um), but a total overflow of 78,721. The ECO's added cells fill the channels where the
 block's route still had room, and the iterations that clear the overflow push nets round the macros.
+
+Sign-off in release 1.0
+-----------------------
+
+A trial sign-off of this build (``make signoff-command-eco``, not recorded) read slack passing in both
+modes at every corner, and routing, DRC and LVS passing; the pending rows of those four checks were then
+removed (commit 18cc9e9). Release 1.0's run (``make signoff SIGNOFF_FLAGS=--record``, runs/release_1.0.rst)
+recorded the ECO level at **SIGNOFF OPEN** with 27 checks passing: setup +0.070 ns and hold +0.103 ns at
+ss, frozen, routing, DRC, LVS, IR, power, equivalence, gate-level runs, mutants and the bench among them;
+open are antenna (871 nets), clocks (clk_core's port-register skew 1.115 ns at ss and 0.595 ns at tt, one
+clock pin at 188.0 ps at tt) and electrical (11,410 pins over the slew limit and 160 over capacitance at
+ss). Its own scripts: four-state, scan shift, idle power (10.8%) and utilization pass; the clock tree fails
+(clk_core insertion 7.213 ns and skew 3.472 ns at ss, against route10's 6.512 and 3.031 ns, since the ECO
+keeps the tree and its corrected deck and longer routes load it more).
+
+Timing before and after the corrected extraction, at sign-off's ss corner: route10 as signed off read setup
++0.011 ns and hold +0.100 ns on the kit's rules (runs/route10.rst); the same wires read setup -0.567 ns on
+the flow's corrected nominal extraction before any change; the ECO's final database reads +0.070 and
++0.103 ns on the corrected maximum and minimum rules.

@@ -41,3 +41,7 @@ route10-eco,9d0fa08,signoff run (ss; recorded; no timing stage),-0.723,-3.905,0.
 route10-eco,05ccd8d,timing stage eco_timing in one round; final extraction with the corrected deck,0.064,0.000,0.057,1,0,
 route10-eco,05ccd8d,signoff run (ss; not recorded; recovery passes),-0.869,-2.236,,1,0,
 route10-eco,f9d8c54,eco_timing in three rounds; final extraction with the corrected deck,0.150,0.000,0.058,1,0,
+route10-eco,f9d8c54,signoff run (ss; not recorded; 3 endpoints miss setup),-0.527,-0.920,,1,0,
+route10-eco,11a7526,eco_timing with guides over the pins' box for detoured nets (trial folder; adopted); final extraction with the corrected deck,0.144,0.000,0.057,1,0,
+route10-eco,18cc9e9,release 1.0: signoff run (ss; recorded; SIGNOFF OPEN 27 pass),0.070,,0.103,1,0,490056
+route10,18cc9e9,release 1.0: signoff run (ss; recorded; SIGNOFF OPEN 26 pass),0.011,,0.100,,0,462878

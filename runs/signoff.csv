@@ -25,17 +25,17 @@ yamba_acq_eco,bench_idle_start_ns,721
 yamba_acq_eco,bench_search_cycles,78508
 yamba_acq_eco,bench_search_end_ns,7.07329e+06
 yamba_acq_eco,bench_search_start_ns,6.11407e+06
-yamba_acq_eco,cell_area_um2,489895
+yamba_acq_eco,cell_area_um2,490056
 yamba_acq_eco,core_area_um2,5.79227e+06
 yamba_acq_eco,die_area_um2,5.89584e+06
 yamba_acq_eco,die_aspect_ratio,1.39433
 yamba_acq_eco,excepted_endpoints,3348
 yamba_acq_eco,exceptions,20
-yamba_acq_eco,hold_slack_ns,0.058526
+yamba_acq_eco,hold_slack_ns,0.10286
 yamba_acq_eco,max_delays_ns,96.632
 yamba_acq_eco,period_ns,12.218
-yamba_acq_eco,power_mw,87.9228
-yamba_acq_eco,setup_slack_ns,-0.722666
+yamba_acq_eco,power_mw,87.9251
+yamba_acq_eco,setup_slack_ns,0.070232
 yamba_acq_eco,synth_cells,36812
 yamba_acq_eco,timed_endpoints,20811
-yamba_acq_eco,wire_length_um,6.38581e+06
+yamba_acq_eco,wire_length_um,6.3797e+06
