@@ -54,7 +54,7 @@ One mutant survives: a read-pointer synchronizer stage of the request queue with
 
 Each miss below lists its attempts; runs/route9.rst, runs/route10.rst and runs/route10_eco.rst have the latest, and the earlier records the rest.
 
-- Clocks: the clk_core tree misses its insertion and skew targets (6.512 and 3.031 ns at ss on route10's routed wires extracted with the kit's maximum rules, `make clock_tree` in release 1.0's run); five tree structures were tried (runs/route6.rst to runs/route8.rst). Port-register skew: route10's clock-buffer chains ahead of early port registers (flow/port_clocks.tcl, first tried as route9b) brought clk_smp within its bound (route9a: 1.103 ns), but clk_core went from 0.956 to 1.192 ns at ss, since the chains are sized on the repair's placement estimate and `u_regs.u_res_fifo.entry[2][34]_reg`, behind seven `clkbuf_1`, arrives last after the route (5.335 ns against a mean of 4.143). The chains' aim is wrong as well: flow/port_clocks.tcl delays the early port registers to within the bound of the latest port register, while sign-off holds each port register within the bound of the mean clock arrival over all the clock's registers. On the ECO level's routed wires (flow's extraction with the corrected maximum rules, runs/route10_eco.rst) that mean is 4.385 ns at ss, as sign-off's, and clk_core's 13 port registers arrive from 5.140 to 5.773 ns: ten behind chains of one to eight or more `clkbuf_1`, whose first buffers see 3.83 to 5.25 ns, and three without a chain behind far buffers of gated subtrees (`u_combine.l5_read_addr[1]_reg` 5.669 ns, `u_corr_l1.u_doppler_step.bits[16]_reg` 5.568 ns, `u_combine.position[6]_reg` 5.140 ns; a probe session by hand on the ECO's database after the first build of its timing stage, not part of the flow). Taking the chains out alone would therefore not pass: those three, and `u_corr_l5.g_l5.write_count[6]_reg`, whose one chain buffer sees 5.25 ns, need clock taps nearer the root, and the chains need the clock's mean as their aim. Neither was built this session, since a change of the block's layout rebuilds the ECO level (about three hours). One clock pin, `u_corr_l5.u_nco.products_even_1[31]_reg/CLK`, sees 173.3 ps at tt (route9a: 172.9 ps).
+- Clocks: the clk_core tree misses its insertion and skew targets (6.512 and 3.031 ns at ss on route10's routed wires extracted with the kit's maximum rules, `make clock_tree` in release 1.0's run); five tree structures were tried (runs/route6.rst to runs/route8.rst). Port-register skew: route10's clock-buffer chains ahead of early port registers (flow/port_clocks.tcl, first tried as route9b) brought clk_smp within its bound (route9a: 1.103 ns), but clk_core went from 0.956 to 1.192 ns at ss, since the chains are sized on the repair's placement estimate and `u_regs.u_res_fifo.entry[2][34]_reg`, behind seven `clkbuf_1`, arrives last after the route (5.335 ns against a mean of 4.143). The chains' aim is wrong as well: flow/port_clocks.tcl delays the early port registers to within the bound of the latest port register, while sign-off holds each port register within the bound of the mean clock arrival over all the clock's registers. On the ECO level's routed wires (flow's extraction with the corrected maximum rules, runs/route10_eco.rst) that mean is 4.385 ns at ss, as sign-off's, and clk_core's 13 port registers arrive from 5.140 to 5.773 ns: ten behind chains of one to eight or more `clkbuf_1`, whose first buffers see 3.83 to 5.25 ns, and three without a chain behind far buffers of gated subtrees (`u_combine.l5_read_addr[1]_reg` 5.669 ns, `u_corr_l1.u_doppler_step.bits[16]_reg` 5.568 ns, `u_combine.position[6]_reg` 5.140 ns; a probe session by hand on the ECO's database after the first build of its timing stage, not part of the flow). Taking the chains out alone would therefore not pass: those three, and `u_corr_l5.g_l5.write_count[6]_reg`, whose one chain buffer sees 5.25 ns, need clock taps nearer the root, and the chains need the clock's mean as their aim. A probe session by hand on route10's final database with its hand-off SPEF (new connections unrouted and without parasitics, not part of the flow) read clk_core's worst port-register deviation from the mean at 1.459 ns at ss, 1.220 ns with every chain taken out, and 0.819 ns with the registers still late moved one clock level up as well (`u_corr_l1.u_doppler_step.bits[16]_reg` then 4.961 ns, `u_combine.done_reg` 3.631 ns, against a mean of 4.143 ns). Neither was built this session, since a change of the block's layout rebuilds the ECO level (about three hours). One clock pin, `u_corr_l5.u_nco.products_even_1[31]_reg/CLK`, sees 173.3 ps at tt (route9a: 172.9 ps).
 - Electrical: 5,626 pins over the slew limit and 181 over capacitance at ss on route10, the worst at two antenna diodes (4.567 ns) and at the L1 surface SRAM's read outputs. repair_design judges a net on its extraction but buffers it on its own estimate of the route. Attempts: route8 and route9a (repair before the route), route9d's net-by-net repair with a 700 um wire limit (flow/long_nets.tcl; did not reach a routed block, since its router converged far more slowly), route10's removal of detoured buffer chains (82 chains to 6 on the final database; 5,394 pins over the slew limit on route9a, 5,626 on route10).
 - Antenna: 519 nets on route10. Antennas are repaired on the global route's guides in five rounds; the detailed route leaves new ones. Attempts: a round after the detailed route in the routing session (route7, route8: stopped), in a session of its own (route8: 36,475 to 2,909 router violations in 40 minutes, stopped), and diodes at the violating pins of the detailed wires in the repair stage (route9c, route9d: stopped in the route). The ECO level carries such diodes, and its route of the whole block breaks 882 nets.
 - Global route: two or three gcells of capacity 0 over the top edge of the north row overflow by one each, where the L5 macros' write-face pins are reached. The stage lets up to 20 such gcells through and reports each. Their cause is not found.
