@@ -66,3 +66,29 @@ extracted with the rules that sign-off takes there (the kit's maximum, nominal a
 ECO, their corrected copies), and each Liberty model is written in a session of its own corner. The views
 were written at 11:10 (block) and 11:51 (ECO) UTC from the files of commit 18cc9e9, before it was
 committed.
+
+Rebuild from an empty build folder, in part
+-------------------------------------------
+
+After the release run, a second clean clone (of commit ee7bb77, whose flow files equal release 1.0's) with
+an empty build folder of its own ran the block's stages in order, at the pinned 12 threads, to see whether
+``make`` rebuilds the kept databases from the committed files alone:
+
+- ``make build/yamba_acq/1_synth.v``: 30 s; the netlist is byte for byte the kept one (36,821 cells by the
+  flow's count), and the stage key equal. Its log took the place of the synthesis log that the first start
+  of the release run had overwritten in the kept build folder.
+- ``make build/yamba_acq/6_legal.odb`` (floorplan, power grid, placement, repair, legalization): under three
+  minutes; the legalized DEF equals the kept one line for line (``DATE`` aside), and every stage key is
+  equal.
+- ``make build/yamba_acq/8_groute.odb`` (clock tree, hold, global route with its repair and antenna
+  rounds): 34 minutes; each stage's log equals the kept one but for run times, the keys are equal, and the
+  global route ends at setup -1.013 ns and hold -0.819 ns as before.
+- ``make gds`` then went on: the detailed route (``9_droute``, 42 minutes) repeated the kept route's 23
+  iterations to the violation (80,439 to 0), and the shift session of the repair stage (``9_shift``) ended
+  at hold +0.101 ns as before; both logs equal the kept ones but for run times. The stage keys are equal but
+  for the detailed route's, whose input ``8_groute.odb`` differs from the kept one in its bytes although its
+  log does not; ``9_droute.odb`` itself hashes equal to the kept one, so the key of ``9_shift`` is equal
+  again. The function session of the repair stage was still running when this record was written.
+
+The rest (the repair stage's function session, the timing ECO stage, the antenna session, the final
+session, the ECO level and both sign-offs) was not rebuilt from empty in this session.
