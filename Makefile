@@ -174,8 +174,8 @@ check_floorplan: $(B)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan.log 2>&1 || (grep FAIL $(B)/logs/check_floorplan.log; exit 1)
 	@tail -1 $(B)/logs/check_floorplan.log
 
-# the floorplan check must reject a keep-out target that the floorplan misses, a broken chain and an
-# inverter in a chain
+# the floorplan check must reject a keep-out target that the floorplan misses, a broken chain, an inverter
+# in a chain and a chain scattered over the die
 check_floorplan_test: $(B)/4_place.odb
 	! CHECK_SETTINGS=tests/cases/floorplan_bad_halo.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_test.log 2>&1
 	grep -q "^FAIL .* has no 10.0 um halo" $(B)/logs/check_floorplan_test.log
@@ -183,6 +183,8 @@ check_floorplan_test: $(B)/4_place.odb
 	grep -q "^FAIL chain 3 from scan_in\[3\] ends at no scan output" $(B)/logs/check_floorplan_broken.log
 	! CHECK_PATCH=tests/cases/floorplan_inverted_chain.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_inverted.log 2>&1
 	grep -q "^FAIL chain 6 passes the inverter scan_bad_inverter" $(B)/logs/check_floorplan_inverted.log
+	! CHECK_PATCH=tests/cases/floorplan_scattered_chain.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_scattered.log 2>&1
+	grep -q "^FAIL chain 5 runs [0-9]* um from flop to flop, over 40000 um" $(B)/logs/check_floorplan_scattered.log
 
 # After the clock tree the chains pass the buffers and delay cells of hold repair, and a chain cut at one of
 # them must fail. CI builds no tree, so it never calls this target.

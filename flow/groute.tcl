@@ -27,6 +27,8 @@ dict for {layer adjustment} $groute_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 pin_access
+# The router writes its report file only where the route overflows, so an old one goes first.
+file delete -force $report_dir/${name}_congestion.rpt
 global_route -congestion_iterations $iterations -congestion_report_file $report_dir/${name}_congestion.rpt \
   -allow_congestion -verbose
 
@@ -40,6 +42,12 @@ global_route -congestion_iterations $iterations -congestion_report_file $report_
 proc check_overflow {name stop {from_markers 0} {allowed 0}} {
   global report_dir groute_blocked_limit
   set file $report_dir/${name}_congestion.rpt
+  # A route without overflow writes no report file (route11's first global route); the database's
+  # congestion markers, which carry the same comments, are read then, and the file is written from them.
+  if {!$from_markers && ![file exists $file]} {
+    utl::info FLW 85 "$name: the router wrote no congestion report; its congestion markers are read"
+    set from_markers 1
+  }
   if {!$from_markers} {
     set channel [open $file]
     set report [read $channel]

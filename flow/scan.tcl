@@ -92,7 +92,9 @@ foreach clock $scan_clock_order {
     set row [expr {$y / $band}]
     lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst $clock]
   }
-  set flops [lsort -integer -index 1 [lsort -integer -index 0 $flops]]
+  # band first, then the position along the band: lsort is stable, so the band's sort comes last (route10
+  # and before sorted the other way round, which ordered the chains by x over the whole die, runs/route11.rst)
+  set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
   if {$clock eq $port_clock} {
     set port_flops $flops
   } else {
@@ -159,6 +161,10 @@ set enable [buffered_net scan_en]
 set report [open $report_dir/scan_chains.txt w]
 set lockups 0
 set stale {}
+# hop lengths between successive flops of a chain at the global placement's positions
+set hop_total 0.0
+set hop_longest 0.0
+set hops_long 0
 set chain 0
 foreach members $chains {
   puts $report "chain $chain [llength $members] flops"
@@ -187,6 +193,16 @@ foreach members $chains {
     [$inst findITerm SCD] disconnect
     [$inst findITerm SCD] connect $net
     puts $report "  [$inst getName] $clock"
+    if {$previous ne ""} {
+      lassign [[lindex $previous 2] getLocation] px py
+      lassign [$inst getLocation] x y
+      set hop [expr {(abs($x - $px) + abs($y - $py)) / double([$block getDbUnitsPerMicron])}]
+      set hop_total [expr {$hop_total + $hop}]
+      set hop_longest [expr {max($hop_longest, $hop)}]
+      if {$hop > 300} {
+        incr hops_long
+      }
+    }
     set net [[$inst findITerm Q] getNet]
     set previous $member
   }
@@ -221,3 +237,5 @@ foreach net [lsort -unique $stale] {
   }
 }
 utl::info FLW 3 "stitched $count scan flops into $scan_chains chains with $lockups lockup latches"
+utl::info FLW 84 [format "scan hops at global placement: %.1f mm in all, longest %.1f um, %d over 300 um" \
+  [expr {$hop_total / 1000.0}] $hop_longest $hops_long]

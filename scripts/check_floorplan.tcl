@@ -125,12 +125,32 @@ foreach bterm [$block getBTerms] {
 
 # scan chains: each from its scan input to its own scan output, equal lengths within one flop
 source [file join [file dirname [info script]] scan_trace.tcl]
+# The distance from each flop of a chain to the next (cell origins, x plus y) adds up to at most this many um
+# a chain. route10's stitch, which sorted the chains by x over the whole die, gave 131,500 to 285,600 um a
+# chain at 4_place; route11's, by bands of rows, 12,600 to 22,500 um (runs/route11.rst).
+if {![info exists scan_chain_wire_limit]} {
+  set scan_chain_wire_limit 40000
+}
 set chains 0
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set trace [scan_trace $block $chain]
   lappend failures {*}[dict get $trace problems]
   lappend lengths [llength [dict get $trace flops]]
+  set wire 0.0
+  set previous ""
+  foreach flop [dict get $trace flops] {
+    set location [$flop getLocation]
+    if {$previous ne ""} {
+      set wire [expr {$wire + (abs([lindex $location 0] - [lindex $previous 0]) +
+                               abs([lindex $location 1] - [lindex $previous 1])) / double($dbu)}]
+    }
+    set previous $location
+  }
+  lappend chain_wires [expr {round($wire)}]
+  if {$wire > $scan_chain_wire_limit} {
+    lappend failures [format "chain %d runs %.0f um from flop to flop, over %.0f um" $chain $wire $scan_chain_wire_limit]
+  }
   if {[dict get $trace end] eq "scan_out\[$chain\]"} {
     incr chains
   } else {
@@ -153,5 +173,6 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts [format "floorplan check passed: utilization %.1f %%, %d macros, %d scan chains of %d to %d flops" \
-  [expr {100 * $measured_utilization}] [llength $macros] $chains $shortest $longest]
+puts [format "floorplan check passed: utilization %.1f %%, %d macros, %d scan chains of %d to %d flops and %d to %d um" \
+  [expr {100 * $measured_utilization}] [llength $macros] $chains $shortest $longest \
+  [tcl::mathfunc::min {*}$chain_wires] [tcl::mathfunc::max {*}$chain_wires]]
