@@ -1,13 +1,17 @@
 # Port registers' clock arrivals on the routed database (the repair stage, flow/route_repair.tcl).
 #
 # Sign-off's clock check holds, for each clock at every corner, the clock arrivals of the registers on port
-# paths within a bound of their mean ('signoff help timing', check clocks: 3% of the period or 500 ps with
-# macros). route8's final layout missed it at ss: clk_core's 13 port registers, which are the scan chains'
-# first and last flops on that clock, arrived from 3.711 to 5.714 ns, and clk_smp's 11 sample registers
-# from 2.939 to 4.380 ns (flow's nominal extraction; runs/route9.rst). The tree cannot bring the latest ones
-# earlier without a new tree, so the earlier ones are delayed: each port register that arrives more than
-# the bound times port_clock_fill ahead of the latest gets a chain of clock buffers of its own ahead of its
-# clock pin, one buffer a round, until the window of the clock's port registers closes or the rounds end.
+# paths within a bound of the mean arrival over all the clock's registers ('signoff help timing', check
+# clocks: 3% of the period or 500 ps with macros; the SDC's helper gives that mean as mean_clock_arrival).
+# route8's final layout missed it at ss: clk_core's 13 port registers, which are the scan chains' first and
+# last flops on that clock, arrived from 3.711 to 5.714 ns, and clk_smp's 11 sample registers from 2.939 to
+# 4.380 ns (flow's nominal extraction; runs/route9.rst). route9b to route10 aimed at the latest port
+# register and so pushed the early ones out of the window on the other side (route10: 1.192 ns at ss,
+# runs/route10.rst). Each round now aims at the mean of the slow corner: a port register that arrives more
+# than the bound times port_clock_fill ahead of it gets a chain of clock buffers of its own ahead of its
+# clock pin, as long as its lag needs, and one that arrives that much after it is moved one level up its
+# clock tree (onto the input net of the buffer that clocks it) where the buffer's input arrival lies nearer
+# the mean, until the window closes or the rounds end.
 # Port registers are the endpoints of timed paths from the clock's input ports and the startpoints of
 # timed paths to its output ports, clocks and resets aside; a register that scan and function paths both
 # reach counts once.
@@ -70,10 +74,11 @@ proc port_clock_bounds {sdc} {
   return $bounds
 }
 
-# Delays the early port registers of every clock until their arrivals lie within fill times the bound of
-# their mean, with the session's extraction in spef. Each round gives each register that arrives more than
-# fill times the bound ahead of the latest as many buffers as its lag needs at the last round's delay per
-# buffer (step at first). Returns the number of buffers added.
+# Brings the port registers of every clock within fill times the bound of the clock's mean arrival at the
+# slow corner, with the session's extraction in spef: each round gives each register that arrives more than
+# that ahead of the mean as many buffers as its lag needs at the last round's delay per buffer (step at
+# first), and moves each one that arrives more than that after it one level up its tree where that brings it
+# nearer. Returns the number of buffers added and registers moved.
 proc balance_port_registers {bounds buffer fill step rounds spef} {
   set block [ord::get_db_block]
   set registers [port_registers]
@@ -85,10 +90,10 @@ proc balance_port_registers {bounds buffer fill step rounds spef} {
     set bound [dict get $bounds $clock]
     set chains [dict create]
     for {set round 0} {$round <= $rounds} {incr round} {
+      set mean [mean_clock_arrival $clock slow]
       set arrivals [lmap name $names {clock_arrival $name}]
       set latest [tcl::mathfunc::max {*}$arrivals]
       set earliest [tcl::mathfunc::min {*}$arrivals]
-      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
       set spread [expr {max($latest - $mean, $mean - $earliest)}]
       # delay per buffer seen in the last round
       set gains {}
@@ -103,18 +108,52 @@ proc balance_port_registers {bounds buffer fill step rounds spef} {
         set step [lindex [lsort -real $gains] [expr {[llength $gains] / 2}]]
       }
       set chains [dict create]
-      utl::info FLW 61 [format "%s round %d: %d port registers from %.3f to %.3f ns, mean %.3f, %.3f ns from it\
-        (bound %.3f), %.3f ns a buffer" $clock $round [llength $names] $earliest $latest $mean $spread $bound $step]
+      utl::info FLW 61 [format "%s round %d: %d port registers from %.3f to %.3f ns, mean of the clock's registers\
+        %.3f, %.3f ns from it (bound %.3f), %.3f ns a buffer" $clock $round [llength $names] $earliest $latest $mean \
+        $spread $bound $step]
       if {$round == $rounds || $spread <= $fill * $bound} {
         break
       }
-      set floor [expr {$latest - $fill * $bound}]
+      set floor [expr {$mean - $fill * $bound}]
+      set ceiling [expr {$mean + $fill * $bound}]
+      # Late registers move first, in a round of their own: a buffer inserted after a move in the same
+      # session stopped with EST-0104 (inconsistent parasitics state) until the parasitics were estimated
+      # and read again.
+      set moved 0
       foreach name $names arrival $arrivals {
-        if {$arrival >= $floor} {
+        set register [sta::sta_to_db_inst [get_cells $name]]
+        if {$arrival > $ceiling} {
+          # one level up the tree: onto the input net of a non-inverting buffer that clocks the register
+          set clock_term [$register findITerm CLK]
+          set driver [[$clock_term getNet] getFirstOutput]
+          if {$driver eq "NULL"} {
+            continue
+          }
+          set driver_inst [$driver getInst]
+          set input [$driver_inst findITerm A]
+          if {$input eq "NULL" || ![string match *buf* [[$driver_inst getMaster] getName]]} {
+            continue
+          }
+          set above [get_property [get_pins [$driver_inst getName]/A] arrival_max_rise]
+          if {abs($above - $mean) >= abs($arrival - $mean)} {
+            continue
+          }
+          # by the timer's network edits, as insert_buffer edits
+          set pin [get_pins $name/CLK]
+          disconnect_pin [get_nets -of_objects $pin] $pin
+          connect_pin [get_nets -of_objects [get_pins [$driver_inst getName]/A]] $pin
+          utl::info FLW 64 [format "%s: %.3f ns, moved above %s (%.3f ns at its input)" $name $arrival \
+            [$driver_inst getName] $above]
+          incr added
+          incr moved
+        }
+      }
+      foreach name $names arrival $arrivals {
+        if {$moved || $arrival >= $floor} {
           continue
         }
-        set count [expr {max(1, int(($floor - $arrival) / $step))}]
         set register [sta::sta_to_db_inst [get_cells $name]]
+        set count [expr {max(1, int(round(($mean - $arrival) / $step)))}]
         lassign [$register getLocation] x y
         for {set i 0} {$i < $count} {incr i} {
           set pin [get_pins $name/CLK]

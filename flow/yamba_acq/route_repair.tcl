@@ -1,13 +1,16 @@
 # Settings of the repair stage on the routed database (flow/route_repair.tcl) that came after the block
 # setup; the block setup is read by every stage, and these only by the repair stage on the routed wires.
 
-# Port registers' clock arrivals (flow/port_clocks.tcl): the early ones get chains of this buffer until
-# every port register of a clock lies within this share of sign-off's bound of the mean, in at most this
-# many rounds. clkbuf_1 added 0.140 to 0.148 ns a buffer at ss beside the register on route8's final layout.
+# Port registers' clock arrivals (flow/port_clocks.tcl): the early ones get chains of this buffer and the
+# late ones move up their tree until every port register of a clock lies within this share of sign-off's
+# bound of the clock's mean arrival, in at most this many rounds. clkbuf_1 added 0.140 to 0.148 ns a buffer
+# at ss beside the register on route8's final layout. A probe session on route10's final database (its
+# chains taken out, hand-off SPEF at ss) took clk_core from 1.222 to 0.397 ns off the mean in four rounds,
+# three of them moves of the late registers, so six rounds leave room.
 set port_clock_buffer sky130_fd_sc_hd__clkbuf_1
 set port_clock_fill 0.8
 set port_clock_step 0.14
-set port_clock_rounds 4
+set port_clock_rounds 6
 
 # Clock pins over this slew at ss (ns) get a buffer of their own: route8's 297 ps at ss gave 191 ps at the
 # typical corner, over sign-off's 150 ps there, and the next pin, 225 ps at ss, passed.
