@@ -13,8 +13,10 @@ set port_clock_step 0.14
 set port_clock_rounds 6
 
 # Clock pins over this slew at ss (ns) get a buffer of their own: route8's 297 ps at ss gave 191 ps at the
-# typical corner, over sign-off's 150 ps there, and the next pin, 225 ps at ss, passed.
-set clock_pin_slew_limit 0.25
+# typical corner, over sign-off's 150 ps there, and the next pin, 225 ps at ss, passed. route10 kept 0.25 and
+# still had one pin at 173.3 ps at tt after the route (u_corr_l5.u_nco.products_even_1[31]_reg, behind a
+# port-register chain), so the limit leaves room for the route: 0.2 ns at ss is about 130 ps at tt.
+set clock_pin_slew_limit 0.2
 set clock_pin_buffer sky130_fd_sc_hd__clkbuf_2
 
 # Buffer chains whose nets' pin boxes add up to more than this many times the distance from their driver to
