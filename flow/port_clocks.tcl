@@ -79,7 +79,7 @@ proc port_clock_bounds {sdc} {
 # that ahead of the mean as many buffers as its lag needs at the last round's delay per buffer (step at
 # first), and moves each one that arrives more than that after it one level up its tree where that brings it
 # nearer. Returns the number of buffers added and registers moved.
-proc balance_port_registers {bounds buffer fill step rounds spef} {
+proc balance_port_registers {bounds buffer fill step rounds spef pin_limit pin_buffer} {
   set block [ord::get_db_block]
   set registers [port_registers]
   set added 0
@@ -146,7 +146,34 @@ proc balance_port_registers {bounds buffer fill step rounds spef} {
             [$driver_inst getName] $above]
           incr added
           incr moved
+          # A buffer left without loads goes, with its net: the router stops on a net whose only pin is its
+          # driver (DRT-0222, route11's first shift session, where every register of two far buffers moved).
+          if {[llength [[$driver getNet] getITerms]] == 1} {
+            set output [get_nets -of_objects [get_pins [$driver_inst getName]/X]]
+            set input_pin [get_pins [$driver_inst getName]/A]
+            disconnect_pin [get_nets -of_objects $input_pin] $input_pin
+            utl::info FLW 65 "[$driver_inst getName] drives nothing now and is removed"
+            delete_instance [get_cells [$driver_inst getName]]
+            delete_net $output
+          }
         }
+      }
+      # A moved register's clock pin may now see a slow edge at the end of a longer wire: it gets its own
+      # buffer in the same round (sharpen_clock_pins), so that the next round measures its arrival with it.
+      if {$moved} {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+          read_spef -corner $corner $spef
+        }
+        set sharpened [sharpen_clock_pins $pin_limit $pin_buffer]
+        if {$sharpened} {
+          incr added $sharpened
+          estimate_parasitics -placement
+          foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+          }
+        }
+        continue
       }
       foreach name $names arrival $arrivals {
         if {$moved || $arrival >= $floor} {

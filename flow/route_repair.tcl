@@ -65,7 +65,7 @@ record_start
 # in place before either session repairs hold (flow/port_clocks.tcl). Their bounds are the function mode's.
 if {$mode eq "shift"} {
   set balanced [balance_port_registers [port_clock_bounds constraints/func.sdc] $port_clock_buffer \
-    $port_clock_fill $port_clock_step $port_clock_rounds $build_dir/$name.spef]
+    $port_clock_fill $port_clock_step $port_clock_rounds $build_dir/$name.spef $clock_pin_slew_limit $clock_pin_buffer]
   set sharpened [sharpen_clock_pins $clock_pin_slew_limit $clock_pin_buffer]
   utl::info FLW 63 "$balanced buffers ahead of port registers, $sharpened at slow clock pins"
   if {$balanced + $sharpened} {
