@@ -45,11 +45,27 @@ foreach net [$block getNets] {
 utl::info FLW 55 "wires of $lifted nets lifted for the global route, [dict size $clock_wires] of them clock nets kept aside"
 
 pin_access
+# The router writes its report file only where the route overflows (route11's ECO route wrote none); the
+# database's congestion markers, which carry the same comments, are read then (as flow/groute.tcl does).
+file delete -force $report_dir/eco_congestion.rpt
 global_route -congestion_iterations $groute_iterations -allow_congestion \
   -congestion_report_file $report_dir/eco_congestion.rpt
-set channel [open $report_dir/eco_congestion.rpt]
-set report [read $channel]
-close $channel
+if {[file exists $report_dir/eco_congestion.rpt]} {
+  set channel [open $report_dir/eco_congestion.rpt]
+  set report [read $channel]
+  close $channel
+} else {
+  utl::info FLW 85 "eco: the router wrote no congestion report; its congestion markers are read"
+  set report {}
+  set category [$block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    foreach subcategory [$category getMarkerCategories] {
+      foreach marker [$subcategory getMarkers] {
+        append report [$marker getComment] \n
+      }
+    }
+  }
+}
 utl::info FLW 12 "eco: [regexp -all {overflow:\d+} $report] overflowing gcells,\
   [regexp -all {capacity:0 usage:\d+ overflow:\d+} $report] of them of capacity 0"
 
