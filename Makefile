@@ -7,7 +7,7 @@ FLOW_DIR := flow
 export DESIGN FFT_WIDTH BLOCK_DIR BUILD_DIR RTL_FILES FLOW_DIR
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
-ANTENNA_ROUNDS ?= 0
+ANTENNA_ROUNDS ?= 2
 
 B := $(BUILD_DIR)
 KEY := $(FLOW_DIR)/stage_key.sh
@@ -66,7 +66,7 @@ $(B)/keys/route_eco: $(B)/9_repair.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/eco_lib.tcl $(BLOCK_DIR)/route_repair.tcl $(BLOCK_DIR)/route_eco.tcl \
 	  $(foreach rc,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre)
 $(B)/keys/antenna: $(B)/9_eco.odb FORCE
-	@STAGE_SETTINGS="$(if $(ANTENNA_ROUNDS),ANTENNA_ROUNDS=$(ANTENNA_ROUNDS))" $(KEY) $@ $< $(COMMON) $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/eco_lib.tcl
+	@STAGE_SETTINGS="ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)" $(KEY) $@ $< $(COMMON) $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/eco_lib.tcl
 $(B)/keys/final: $(B)/9_antenna.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/final.tcl
 
@@ -113,15 +113,23 @@ $(B)/9_eco.odb: $(B)/keys/route_eco
 	@mkdir -p $(B)/logs
 	$(OPENROAD) $(FLOW_DIR)/route_eco.tcl > $(B)/logs/9_eco.log 2>&1 || (tail -20 $(B)/logs/9_eco.log; exit 1)
 	@grep -e FLW-0002 -e FLW-0006 $(B)/logs/9_eco.log || true
-# The antenna round after the repair (flow/antenna.tcl) is left out by default: its incremental global route
-# on the routed database counts the standing wires as blockages and sends the diodes' nets round the block's
-# edges, as the repair stage's did in route8 (runs/route8.rst). ANTENNA_ROUNDS=1 runs it; an empty value takes
-# the block setup's route_repair_antenna_rounds.
+# Antenna rounds after the repair (flow/antenna.tcl), each in a session of its own, since a second round in
+# one session routes its nets from scratch. Up to route10 they were left out: the incremental global route on
+# the routed database counted the standing wires as blockages and sent the diodes' nets round the block's
+# edges (route8, runs/route8.rst). route11's layout uses 13% of the tracks, and two rounds took its antennas
+# from 97 nets to 7 and 3 (runs/route11.rst). ANTENNA_ROUNDS=0 checks only.
 $(B)/9_antenna.odb: $(B)/keys/antenna
 	@mkdir -p $(B)/logs
-	ANTENNA_FROM=9_eco ANTENNA_TO=9_antenna $(if $(ANTENNA_ROUNDS),ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)) $(OPENROAD) $(FLOW_DIR)/antenna.tcl > $(B)/logs/9_antenna.log 2>&1 \
-		|| (tail -20 $(B)/logs/9_antenna.log; exit 1)
-	@grep -e FLW-0051 -e FLW-0053 $(B)/logs/9_antenna.log || true
+	@from=9_eco; round=1; rounds=$(ANTENNA_ROUNDS); \
+	while :; do \
+	  if [ $$round -ge $$rounds ]; then to=9_antenna; else to=9_antenna_$$round; fi; \
+	  echo "ANTENNA_FROM=$$from ANTENNA_TO=$$to ANTENNA_ROUNDS=$$([ $$rounds -gt 0 ] && echo 1 || echo 0) $(OPENROAD) $(FLOW_DIR)/antenna.tcl"; \
+	  ANTENNA_FROM=$$from ANTENNA_TO=$$to ANTENNA_ROUNDS=$$([ $$rounds -gt 0 ] && echo 1 || echo 0) $(OPENROAD) $(FLOW_DIR)/antenna.tcl \
+	    > $(B)/logs/$$to.log 2>&1 || { tail -20 $(B)/logs/$$to.log; exit 1; }; \
+	  grep -e FLW-0051 -e FLW-0053 $(B)/logs/$$to.log || true; \
+	  [ $$to = 9_antenna ] && break; \
+	  from=$$to; round=$$((round + 1)); \
+	done
 $(B)/6_final.odb: $(B)/keys/final
 	$(call openroad_stage,final)
 
