@@ -5,9 +5,9 @@ ECO_SYNTH ?= $(dir $(ECO_START))1_synth.v
 ECO_KIT := $(ECO_DIR)/kit
 ECO_SELFTEST_DIR ?= build/eco_selftest
 ECO_SELFTEST_ODB ?= $(B)/7_cts.odb
-# a round of diodes for the antennas that the ECO's new wires break (flow/antenna.tcl); off by default, as for
-# the block (see the Makefile's ANTENNA_ROUNDS)
-ECO_ANTENNA_ROUNDS ?= 0
+# rounds of diodes for the antennas that the ECO's new wires break (flow/antenna.tcl), each in a session of
+# its own, as for the block (see the Makefile's ANTENNA_ROUNDS)
+ECO_ANTENNA_ROUNDS ?= 2
 export ECO_KIT
 
 # the kit's views that the notice and the corrected deck are derived from
@@ -104,9 +104,16 @@ $(ECO_DIR)/keys/eco_final: $(ECO_DIR)/eco_timing.odb FORCE
 	@STAGE_SETTINGS="ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)" $(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/antenna.tcl \
 	  $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_final.tcl $(BLOCK_DIR)/eco.tcl $(ECO_CORRECTED)
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/keys/eco_final
-	BUILD_DIR=$(ECO_DIR) ANTENNA_FROM=eco_timing ANTENNA_TO=eco_antenna ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(OPENROAD) $(FLOW_DIR)/antenna.tcl \
-		> $(ECO_DIR)/logs/eco_antenna.log 2>&1 || (tail -20 $(ECO_DIR)/logs/eco_antenna.log; exit 1)
-	@grep -e FLW-0051 -e FLW-0053 $(ECO_DIR)/logs/eco_antenna.log || true
+	@from=eco_timing; round=1; rounds=$(ECO_ANTENNA_ROUNDS); \
+	while :; do \
+	  if [ $$round -ge $$rounds ]; then to=eco_antenna; else to=eco_antenna_$$round; fi; \
+	  echo "BUILD_DIR=$(ECO_DIR) ANTENNA_FROM=$$from ANTENNA_TO=$$to ANTENNA_ROUNDS=$$([ $$rounds -gt 0 ] && echo 1 || echo 0) $(OPENROAD) $(FLOW_DIR)/antenna.tcl"; \
+	  BUILD_DIR=$(ECO_DIR) ANTENNA_FROM=$$from ANTENNA_TO=$$to ANTENNA_ROUNDS=$$([ $$rounds -gt 0 ] && echo 1 || echo 0) \
+	    $(OPENROAD) $(FLOW_DIR)/antenna.tcl > $(ECO_DIR)/logs/$$to.log 2>&1 || { tail -20 $(ECO_DIR)/logs/$$to.log; exit 1; }; \
+	  grep -e FLW-0051 -e FLW-0053 $(ECO_DIR)/logs/$$to.log || true; \
+	  [ $$to = eco_antenna ] && break; \
+	  from=$$to; round=$$((round + 1)); \
+	done
 	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_final.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 \
 		|| (tail -20 $(ECO_DIR)/logs/6_final.log; exit 1)
 	@grep -e FLW-0002 -e FLW-0006 $(ECO_DIR)/logs/6_final.log || true
