@@ -59,11 +59,11 @@ $(B)/keys/groute: $(B)/7_hold.odb FORCE
 $(B)/keys/droute: $(B)/8_groute.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(FLOW_DIR)/droute.tcl
 $(B)/keys/shift: $(B)/9_droute.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/buffer_chains.tcl $(BLOCK_DIR)/route_repair.tcl
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/buffer_chains.tcl $(FLOW_DIR)/guide_boxes.tcl $(BLOCK_DIR)/route_repair.tcl
 $(B)/keys/route_repair: $(B)/9_shift.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/buffer_chains.tcl $(BLOCK_DIR)/route_repair.tcl
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/buffer_chains.tcl $(FLOW_DIR)/guide_boxes.tcl $(BLOCK_DIR)/route_repair.tcl
 $(B)/keys/route_eco: $(B)/9_repair.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/eco_lib.tcl $(BLOCK_DIR)/route_repair.tcl $(BLOCK_DIR)/route_eco.tcl \
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/guide_boxes.tcl $(BLOCK_DIR)/route_repair.tcl $(BLOCK_DIR)/route_eco.tcl \
 	  $(foreach rc,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre)
 $(B)/keys/antenna: $(B)/9_eco.odb FORCE
 	@STAGE_SETTINGS="ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)" $(KEY) $@ $< $(COMMON) $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/eco_lib.tcl

@@ -1,5 +1,6 @@
 # Guides within the pins' box for touched nets that the incremental global route sends round the macros
-# (the ECO's timing stage, flow/eco_timing.tcl).
+# (the ECO's timing stage, flow/eco_timing.tcl, and the block's repair and timing stages on the routed
+# wires, flow/route_repair.tcl and flow/route_eco.tcl, through use_guide_boxes).
 #
 # Among the kept guides of every other net, the incremental global route finds no free track in a crowded
 # channel and routes a touched net round the whole macro row: on route10's ECO, u_combine.front_l1_power[8],
@@ -87,4 +88,21 @@ proc box_guides {touched ratio excess margin first_layer last_layer} {
     incr replaced
   }
   return $replaced
+}
+
+# The route of the touched nets (reroute, flow/eco_lib.tcl) counts the detours of its global route; after this
+# call it also gives the detoured nets guides within their pins' boxes. route11's repair stage sent
+# scan_en_buffered_tree_0_36 (117 loads in a box of 241 um) over 2,974 um of guides, and sign-off found all
+# its loads over the slew limit.
+proc use_guide_boxes {ratio excess margin} {
+  set ::guide_box_settings [list $ratio $excess $margin]
+  rename detours count_detours
+  proc detours {touched} {
+    global signal_layers
+    count_detours $touched
+    lassign $::guide_box_settings ratio excess margin
+    lassign [split $signal_layers -] first last
+    set replaced [box_guides $touched $ratio $excess $margin $first $last]
+    utl::info FLW 72 "$replaced touched nets get guides within their boxes"
+  }
 }

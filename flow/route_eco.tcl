@@ -10,6 +10,8 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(BLOCK_DIR)/route_repair.tcl
 source $::env(BLOCK_DIR)/route_eco.tcl
+source $::env(FLOW_DIR)/guide_boxes.tcl
+use_guide_boxes $route_repair_box_ratio $route_repair_box_excess $route_repair_box_margin
 
 set from 9_repair
 set name 9_eco
@@ -45,6 +47,10 @@ report_stage ${name}_start
 utl::info FLW 6 "${name}_start worst hold slack: [format %.3f [worst_slack -min]]"
 
 record_start
+# Slew and capacitance on the kit's maximum rules, as sign-off reads them at ss, with a margin: route11's
+# sign-off before this found 284 pins over the slew limit and 16 over capacitance at ss that the repair
+# stage, on the flow's nominal extraction, had left.
+repair_design -slew_margin $route_eco_slew_margin -cap_margin $route_eco_cap_margin
 repair_timing -setup -setup_margin $route_eco_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $route_eco_hold_margin -repair_tns 100
 set chained [hold_chains $route_repair_hold_buffer $route_eco_hold_margin $route_repair_chain_rounds \

@@ -9,7 +9,9 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/port_clocks.tcl
+source $::env(FLOW_DIR)/guide_boxes.tcl
 source $::env(BLOCK_DIR)/route_repair.tcl
+use_guide_boxes $route_repair_box_ratio $route_repair_box_excess $route_repair_box_margin
 source $::env(FLOW_DIR)/buffer_chains.tcl
 
 set mode $::env(MODE)

@@ -26,3 +26,10 @@ set clock_pin_buffer sky130_fd_sc_hd__clkbuf_2
 # surface SRAM, eleven buffers over 1,717 um for 241 um) is one of them.
 set route_repair_chain_ratio 2
 set route_repair_chain_excess 300
+
+# Touched nets whose guides run over this many times their pins' box and more than this many um get guides
+# over that box, grown by the margin (um), on every signal layer, in the repair stage's and the timing
+# stage's routes (flow/guide_boxes.tcl), as in the late kit update's timing stage.
+set route_repair_box_ratio 3
+set route_repair_box_excess 300
+set route_repair_box_margin 10
