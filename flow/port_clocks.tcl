@@ -123,26 +123,55 @@ proc balance_port_registers {bounds buffer fill step rounds spef pin_limit pin_b
       foreach name $names arrival $arrivals {
         set register [sta::sta_to_db_inst [get_cells $name]]
         if {$arrival > $ceiling} {
-          # one level up the tree: onto the input net of a non-inverting buffer that clocks the register
+          # One level up the tree, through a tap buffer of its own beside the register (pin_buffer), so that
+          # its clock pin keeps a sharp edge at the end of the longer wire: route11's first build connected a
+          # moved register straight to the upper net, and sign-off found its clock pin at 206 ps at tt. A
+          # register already on its tap has the tap moved one level up instead. The tap's delay is taken as
+          # one chain buffer's (step) in the estimate.
           set clock_term [$register findITerm CLK]
           set driver [[$clock_term getNet] getFirstOutput]
           if {$driver eq "NULL"} {
             continue
+          }
+          set tap ""
+          if {[string match *_port_tap [[$driver getInst] getName]]} {
+            set tap [$driver getInst]
+            set driver [[[$tap findITerm A] getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+              continue
+            }
           }
           set driver_inst [$driver getInst]
           set input [$driver_inst findITerm A]
           if {$input eq "NULL" || ![string match *buf* [[$driver_inst getMaster] getName]]} {
             continue
           }
-          set above [get_property [get_pins [$driver_inst getName]/A] arrival_max_rise]
+          set above [expr {[get_property [get_pins [$driver_inst getName]/A] arrival_max_rise] + $step}]
           if {abs($above - $mean) >= abs($arrival - $mean)} {
             continue
           }
-          # by the timer's network edits, as insert_buffer edits
-          set pin [get_pins $name/CLK]
-          disconnect_pin [get_nets -of_objects $pin] $pin
-          connect_pin [get_nets -of_objects [get_pins [$driver_inst getName]/A]] $pin
-          utl::info FLW 64 [format "%s: %.3f ns, moved above %s (%.3f ns at its input)" $name $arrival \
+          set upper [get_nets -of_objects [get_pins [$driver_inst getName]/A]]
+          if {$tap eq ""} {
+            set pin [get_pins $name/CLK]
+            set label [string map {. _ [ _ ] _ \\ {}} $name]_port_tap
+            # by the timer's network edits, as insert_buffer edits
+            make_net ${label}_net
+            set tap_net [get_nets ${label}_net]
+            disconnect_pin [get_nets -of_objects $pin] $pin
+            connect_pin $tap_net $pin
+            make_instance $label [lindex [get_lib_cells */$pin_buffer] 0]
+            connect_pin $tap_net [get_pins $label/X]
+            connect_pin $upper [get_pins $label/A]
+            lassign [$register getLocation] x y
+            set tap [[ord::get_db_block] findInst $label]
+            $tap setLocation $x $y
+            $tap setPlacementStatus PLACED
+          } else {
+            set tap_input [get_pins [$tap getName]/A]
+            disconnect_pin [get_nets -of_objects $tap_input] $tap_input
+            connect_pin $upper $tap_input
+          }
+          utl::info FLW 64 [format "%s: %.3f ns, its tap moved above %s (%.3f ns with the tap)" $name $arrival \
             [$driver_inst getName] $above]
           incr added
           incr moved
