@@ -601,7 +601,7 @@ An AHB reset clears both ends of the queues directly, since it resets the core d
 Scan
 ----
 
-Every flop of the block is a scan flop, in eight chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched after placement, in placement order, and their lengths differ by at most one flop. The SRAM macros are not scanned, and their read-data registers are. The chain length and the flop count are given by the run records of synthesis and placement.
+Every flop of the block is a scan flop, in eight chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched after global placement, in placement order: bands of 20 rows from south to north, each walked in x, east and west in turn, so that a chain covers a few neighbouring bands (12.6 to 22.5 mm of flop-to-flop distance a chain in route11, against at most 40 mm in the floorplan check). Their lengths differ by at most one flop. The SRAM macros are not scanned, and their read-data registers are. The chain length and the flop count are given by the run records of synthesis and placement.
 
 A chain passes from one clock domain to another only through a lockup latch. The latch is transparent while the clock of the flop before it is low, so it keeps the previous bit for half a period after each shift edge, and the flop after it, on another tree, takes that bit without a hold race. No chain ends on the first stage of a synchronizer, because that flop can be metastable in function mode and must not drive a port.
 

@@ -154,16 +154,16 @@ proc balance_port_registers {bounds buffer fill step rounds spef pin_limit pin_b
           if {$tap eq ""} {
             set pin [get_pins $name/CLK]
             set label [string map {. _ [ _ ] _ \\ {}} $name]_port_tap
-            # by the timer's network edits, as insert_buffer edits
-            make_net ${label}_net
+            # The tap and its net are made in the database (the timer's make_net left no net that get_nets
+            # finds) and connected by the timer's network edits, as insert_buffer connects.
+            odb::dbNet_create [ord::get_db_block] ${label}_net
             set tap_net [get_nets ${label}_net]
             disconnect_pin [get_nets -of_objects $pin] $pin
             connect_pin $tap_net $pin
-            make_instance $label [lindex [get_lib_cells */$pin_buffer] 0]
+            set tap [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $pin_buffer] $label]
             connect_pin $tap_net [get_pins $label/X]
             connect_pin $upper [get_pins $label/A]
             lassign [$register getLocation] x y
-            set tap [[ord::get_db_block] findInst $label]
             $tap setLocation $x $y
             $tap setPlacementStatus PLACED
           } else {
