@@ -44,7 +44,7 @@ placement_padding
 # come back from its route longer than its estimate (route10's ECO: u_combine.front_l1_power[8], 5,941 um of
 # guides for a box of 306 um, and setup -0.869 ns at sign-off's ss corner after one round, against +0.102 ns
 # on the repair's estimate), so the next round repairs it on its routed wires. The rounds end when a round's
-# extraction reads setup and hold within the margins' reach, or after eco_timing_rounds.
+# extraction reads hold met and setup at least eco_timing_setup_reserve, or after eco_timing_rounds.
 define_process_corner -ext_model_index 0 slow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $groute_adjustments {
@@ -63,7 +63,7 @@ for {set round 0} {$round <= $eco_timing_rounds} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   utl::info FLW 6 "${tag}_start worst hold slack: [format %.3f $hold]"
-  if {$round == $eco_timing_rounds || ($setup >= 0 && $hold >= 0 && $round > 0)} {
+  if {$round == $eco_timing_rounds || ($setup >= $eco_timing_setup_reserve && $hold >= 0 && $round > 0)} {
     break
   }
   # The wires come off for the incremental global route, and the parasitics are read again after it starts.

@@ -3,8 +3,11 @@
 # corners, as the block's stage 9_eco uses (flow/yamba_acq/route_eco.tcl).
 set eco_timing_setup_margin 0.1
 set eco_timing_hold_margin 0.1
-# Rounds of extraction, repair and route; a last extraction follows the last round.
+# Rounds of extraction, repair and route; a last extraction follows the last round. The rounds go on until
+# a round's extraction reads at least this setup slack (ns): route11's ECO stopped at +0.001 ns, and after the
+# antenna rounds sign-off read -0.053 ns at ss.
 set eco_timing_rounds 3
+set eco_timing_setup_reserve 0.08
 # Touched nets whose guides run over this many times their pins' box and more than this many um get guides
 # over that box, grown by the margin (um), on every signal layer (flow/guide_boxes.tcl).
 set eco_timing_box_ratio 3
