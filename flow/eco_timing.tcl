@@ -1,4 +1,4 @@
-# Timing ECO of the late kit update's ECO on its routed database after the repair (flow/eco_repair.tcl), in a
+# Timing ECO of the late kit update's ECO on its routed database after the repair (flow/eco_repair.tcl) and the antenna rounds (mk/eco.mk), in a
 # session of its own, as the block's stage 9_eco does (flow/route_eco.tcl). The repair extracts with the
 # corrected platform rules (one nominal deck for both corners); sign-off's corners of the ECO level read the
 # kit's maximum, nominal and minimum rules with the update's 10% on met1 to met4. This session extracts the
@@ -25,7 +25,7 @@ proc detours {touched} {
 }
 set kit_eco $::env(ECO_KIT)
 
-set from eco_repair
+set from eco_antenna
 set name eco_timing
 set eco_max_displacement $route_repair_displacement
 

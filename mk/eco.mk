@@ -89,22 +89,13 @@ $(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/keys/eco_repair
 		|| (tail -20 $(ECO_DIR)/logs/eco_repair.log; exit 1)
 	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/eco_repair.log || true
 
-# the timing ECO on the routed wires, extracted with the corrected maximum and minimum rules as sign-off's ss
-# and ff corners of this level do (flow/eco_timing.tcl)
-$(ECO_DIR)/keys/eco_timing: $(ECO_DIR)/eco_repair.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/guide_boxes.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl \
-	  $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco_timing.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
-$(ECO_DIR)/eco_timing.odb: $(ECO_DIR)/keys/eco_timing
-	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl > $(ECO_DIR)/logs/eco_timing.log 2>&1 \
-		|| (tail -20 $(ECO_DIR)/logs/eco_timing.log; exit 1)
-	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/eco_timing.log || true
-
-# the antenna round and the final session
-$(ECO_DIR)/keys/eco_final: $(ECO_DIR)/eco_timing.odb FORCE
-	@STAGE_SETTINGS="ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)" $(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/antenna.tcl \
-	  $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_final.tcl $(BLOCK_DIR)/eco.tcl $(ECO_CORRECTED)
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/keys/eco_final
-	@from=eco_timing; round=1; rounds=$(ECO_ANTENNA_ROUNDS); \
+# antenna rounds on the repaired wires, each in a session of its own (flow/antenna.tcl), ahead of the timing
+# ECO, so that the timing ECO repairs with the diodes and their routes in place: after the timing ECO, route11's
+# rounds took setup from +0.185 to -0.004 ns on the flow's corrected extraction (-0.053 ns at sign-off)
+$(ECO_DIR)/keys/eco_antenna: $(ECO_DIR)/eco_repair.odb FORCE
+	@STAGE_SETTINGS="ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)" $(KEY) $@ $< $(COMMON) $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/eco_lib.tcl
+$(ECO_DIR)/eco_antenna.odb: $(ECO_DIR)/keys/eco_antenna
+	@from=eco_repair; round=1; rounds=$(ECO_ANTENNA_ROUNDS); \
 	while :; do \
 	  if [ $$round -ge $$rounds ]; then to=eco_antenna; else to=eco_antenna_$$round; fi; \
 	  echo "BUILD_DIR=$(ECO_DIR) ANTENNA_FROM=$$from ANTENNA_TO=$$to ANTENNA_ROUNDS=$$([ $$rounds -gt 0 ] && echo 1 || echo 0) $(OPENROAD) $(FLOW_DIR)/antenna.tcl"; \
@@ -114,6 +105,21 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/keys/eco_final
 	  [ $$to = eco_antenna ] && break; \
 	  from=$$to; round=$$((round + 1)); \
 	done
+
+# the timing ECO on the routed wires, extracted with the corrected maximum and minimum rules as sign-off's ss
+# and ff corners of this level do (flow/eco_timing.tcl)
+$(ECO_DIR)/keys/eco_timing: $(ECO_DIR)/eco_antenna.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/guide_boxes.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl \
+	  $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco_timing.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
+$(ECO_DIR)/eco_timing.odb: $(ECO_DIR)/keys/eco_timing
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl > $(ECO_DIR)/logs/eco_timing.log 2>&1 \
+		|| (tail -20 $(ECO_DIR)/logs/eco_timing.log; exit 1)
+	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/eco_timing.log || true
+
+# the final session
+$(ECO_DIR)/keys/eco_final: $(ECO_DIR)/eco_timing.odb FORCE
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_final.tcl $(BLOCK_DIR)/eco.tcl $(ECO_CORRECTED)
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/keys/eco_final
 	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_final.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 \
 		|| (tail -20 $(ECO_DIR)/logs/6_final.log; exit 1)
 	@grep -e FLW-0002 -e FLW-0006 $(ECO_DIR)/logs/6_final.log || true
