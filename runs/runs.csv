@@ -45,3 +45,8 @@ route10-eco,f9d8c54,signoff run (ss; not recorded; 3 endpoints miss setup),-0.52
 route10-eco,11a7526,eco_timing with guides over the pins' box for detoured nets (trial folder; adopted); final extraction with the corrected deck,0.144,0.000,0.057,1,0,
 route10-eco,18cc9e9,release 1.0: signoff run (ss; recorded; SIGNOFF OPEN 27 pass),0.070,,0.103,1,0,490056
 route10,18cc9e9,release 1.0: signoff run (ss; recorded; SIGNOFF OPEN 26 pass),0.011,,0.100,,0,462878
+route11,6e6dd66,scan chains by bands of rows; global route after repair (no overflow; 3.43 m of first-route wire),0.123,0.000,-0.112,0,,
+route11,6e6dd66,detailed route (36527 to 0 violations in 9 iterations; 2.760 m),,,,0,0,
+route11,6e6dd66,final extraction (no antenna round; 97 nets over an antenna rule),0.461,0.000,0.100,0,0,
+route11,6e6dd66,signoff run (ss; not recorded; clocks: one clock pin 206.2 ps at tt; 284 slew pins),,,,0,0,347950
+route11,d6138c9,two antenna rounds (91 to 5 to 2 nets); timing stage with design repair; final extraction,0.431,0.000,0.097,0,0,
