@@ -87,12 +87,12 @@ In shift mode the three clocks must come from one tester source. In function mod
 The minimum delay is zero on every port. The budgets of the sample, AHB and interrupt ports apply in function mode. Every budget is counted from the mean arrival of the clock at the registers of the block, not from the clock pin. The Liberty model gives the arcs from the clock pins with the insertion delay of the block included, and the chip times the interface from that model. The block bounds every path from a reset port at one period of the clock of its domain. ``scan_en`` and ``test_mode`` are static in function mode.
 
 Clock insertion. The mean clock arrival at the registers of each clock, from ``signoff run`` on
-route10 (flow of commit 4594645, sign-off's extraction at each corner, function mode; shift mode reads the
-same figures). The port budgets count from these arrivals; the insertion delay over all sinks of clk_core is
-larger (6.512 ns at ss at its latest register, ``make clock_tree`` in release 1.0's run). The ECO keeps the
-clock tree; in release 1.0's run its registers nearest the mean arrive at 4.384, 2.438 and 1.588 ns on
-clk_core, 4.143, 2.285 and 1.495 ns on clk_smp and 3.295, 1.810 and 1.193 ns on clk_ahb at ss, tt and ff
-(corrected extraction).
+route11 (flow of commit d6138c9, sign-off's extraction at each corner, function mode; shift mode reads the
+same figures) in route11's run at commit e861204. The port budgets count from these arrivals; the insertion
+delay over all sinks of clk_core is larger (5.316 ns at ss at its latest register, ``make clock_tree`` in the
+same run). The ECO keeps the clock tree; on route11-eco the means are 3.832, 2.145 and 1.425 ns on clk_core,
+3.578, 1.991 and 1.313 ns on clk_smp and 3.187, 1.755 and 1.162 ns on clk_ahb at ss, tt and ff (corrected
+extraction).
 
 .. list-table::
    :header-rows: 1
@@ -103,20 +103,20 @@ clk_core, 4.143, 2.285 and 1.495 ns on clk_smp and 3.295, 1.810 and 1.193 ns on 
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
    * - ``clk_core``
-     - 4.143 ns
-     - 2.294 ns
-     - 1.502 ns
+     - 3.693 ns
+     - 2.065 ns
+     - 1.375 ns
    * - ``clk_smp``
-     - 3.952 ns
-     - 2.186 ns
-     - 1.427 ns
+     - 3.453 ns
+     - 1.918 ns
+     - 1.268 ns
    * - ``clk_ahb``
-     - 3.196 ns
-     - 1.752 ns
-     - 1.156 ns
+     - 3.116 ns
+     - 1.714 ns
+     - 1.136 ns
 
-The port registers of clk_core do not all arrive within sign-off's bound of this mean (1.192 ns off it at ss
-and 0.559 ns at tt, against 0.5 ns), which the README lists as open; those of clk_smp and clk_ahb do.
+The port registers of every clock arrive within sign-off's bound of this mean at every corner (clk_core:
+0.347 ns off it at ss, 0.183 at tt and 0.106 at ff, against 0.5 ns; on the ECO level 0.396 ns at ss).
 
 Resets
 ------

@@ -43,6 +43,9 @@ Changes
   missing file).
 - Makefile and mk/eco.mk (commits f26061e, 7c73ea3): two antenna rounds after the timing stage, each in a
   session of its own, on both levels (were none).
+- flow/eco_timing.tcl, flow/eco_final.tcl, mk/eco.mk (commits 61e7e0e, c2c1c8c): the ECO's timing stage goes on
+  until its extraction reads +0.08 ns of setup, and it follows the ECO's antenna rounds, which the final
+  session follows (see the ECO level below).
 - flow/route_repair.tcl, flow/route_eco.tcl, flow/guide_boxes.tcl (commit 6d93cf3): the block's repair and
   timing stages give touched nets whose incremental global route runs over three times their pins' box guides
   over that box, as the ECO's timing stage does; the timing stage repairs slew and capacitance with 10%
@@ -92,9 +95,61 @@ slew and 22 capacitance misses (174 cells resized, 34 buffers) and setup from -0
 ns; 12 nets got box guides, and the router went from 7,613 violations to 0. The antenna rounds took 91 nets
 to 5 (228 nets got diodes) and 5 to 2 (22 nets). The final stage read setup +0.431 ns and hold +0.097 ns.
 
-SIGNOFF_BLOCK
-
 ECO level on the final build
 ----------------------------
 
-SIGNOFF_ECO
+``make eco`` on the final build (flow of commit c2c1c8c; the ECO's stages up to its repair ran at commit
+d6138c9, and their stage keys matched at c2c1c8c). The banned-cell list is the kit's, as before: the swap
+replaced 588 delay buffers by ``buf_1``, and 1,306 XOR and 363 XNOR gates of drive 1 by drive 2; the repair on
+the estimate took setup from -0.198 to +0.002 ns on the corrected rules (485 cells added, 2,286 resized, 1,164
+moved), and shift-mode hold from -1.048 to +0.050 ns (257 permitted hold buffers). The route of the whole
+block overflowed nowhere and went from 35,941 violations to 0 in 10 iterations (route10-eco: 2 left, then
+0 in its repair route). The repair on the routed wires met shift-mode hold (-0.037 to +0.100 ns) and repaired
+function mode from -0.164 to +0.155 ns (hold -0.379 to +0.101 ns).
+
+A first ECO build ran its antenna rounds after the timing stage (flow of commit d6138c9): the timing stage stopped at
++0.001 ns, the rounds took 257 nets to 32 and 4, and the final session read -0.004 ns; a sign-off by hand
+(``-j 12``, not recorded) read setup -0.053 ns at ss on 2 endpoints (``u_corr_l1.u_fft.u_butterfly.coef_re_2[9]_reg``
+to ``partial_re_3[46]_reg``). With the timing stage's rounds going on to +0.08 ns (commit 61e7e0e) the stage
+stopped at +0.185 ns and the final session still read -0.004 ns, so the rounds themselves broke setup. The
+antenna rounds now come before the timing stage (commit c2c1c8c): they took 257 nets to 31 (462 nets got
+diodes) and 4 (82 nets); the timing stage then read -0.187 ns, repaired to +0.135, read -0.050 at its
+second round's extraction, repaired to +0.132, and stopped at +0.116 ns with hold +0.101 ns; the final
+session read setup +0.191 ns and hold +0.065 ns on the corrected extraction. No banned instance is left among
+419,592 (``make eco-banned-count``). ``signoff run --only slack,antenna,electrical,clocks`` on it (not
+recorded) read setup +0.116 ns and hold +0.077 ns, with clocks passing.
+
+Sign-off of both levels
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` in a clean clone of commit e861204 (``git clone`` of
+the main checkout, no local change), whose ``build`` was the build folder kept between sessions (a link made
+by hand), into which the final builds of both levels had been moved with their stage keys; from 18:39:38 UTC
+on 2026-12-26 to 19:44:19 UTC. No stage of either level ran again (their keys matched); the run wrote the hand-off
+views of both levels, rebuilt nothing else, and ran ``signoff run`` on both levels with ``--record`` and every
+own script on both levels' final files. ``make signoff`` exited with status 2, since neither level gives
+SIGNOFF PASS and own scripts fail.
+
+``yamba_acq`` (route11): SIGNOFF OPEN, 27 checks passing; open: antenna, electrical. Setup +0.095 ns at ss
+(``u_corr_l1.op_bin_reg`` to ``u_corr_l1.code_loading_reg``, as on route10), hold +0.007 ns at ff
+(``u_corr_l1.u_surface.g_l1.u_ram.read_data_q[4]_reg`` to ``u_sched.scan_b_high[8]_reg/SCD``), recovery and
+removal pass. Clocks pass: port-register skew on clk_core 0.347 ns at ss (mean 3.693 ns), 0.183 at tt and
+0.106 at ff; clk_smp 0.171 and clk_ahb 0.322 ns at ss; the slowest clock pin at tt 111.8 ps. Electrical: 182
+pins over the slew limit at ss (worst 1.615 ns), 2 over capacitance at ss and 1 at tt; antenna: 2 nets. Cell
+area 350,574 um2 (route10: 462,878), wire 2.767 m (5.837), power 76.6 mW (84.7). Own scripts: four-state, scan
+shift and utilization (46.0%) pass; the clock tree fails (clk_core insertion 5.316 ns and skew 2.270 ns at ss;
+route10: 6.512 and 3.031 ns); idle power fails at 15.4% (3.643 of 23.644 mW; route10: 11.7%, 4.166 of 35.739
+mW).
+
+A probe session by hand on the signed-off files (not part of the flow) grouped the block's 182 slew pins by
+net: 118 are the loads of ``scan_en_buffered_tree_0_36`` (117 scan-enable pins on one ``buf_8``, 0.64 pF, 0.42 pF
+of it pins), 59 lie on the nets of the inputs ``ahb_hwdata[0]`` (0.32 pF; its input buffer stands 630 um south of
+its pin) and ``ahb_hwdata[4]``, and the rest are single pins. The scan-enable nets are constant in function
+mode, where the design repair of the repair and timing stages runs, and the shift session repairs only hold,
+so no session sees their slew.
+
+``yamba_acq_eco`` (route11-eco): SIGNOFF OPEN, 28 checks passing, frozen among them; open: antenna (4 nets),
+electrical (354 pins over slew at ss, worst 1.891 ns; 14, 3 and 2 over capacitance at ss, tt and ff). Setup
++0.116 ns at ss, hold +0.077 ns at ff; clocks pass (clk_core port-register skew 0.396 ns at ss, mean 3.832 ns;
+the slowest clock pin at tt 119.5 ps). Own scripts: four-state and scan shift pass; the clock tree fails
+(5.569 and 2.395 ns at ss); idle power fails at 15.1% (3.772 of 25.020 mW; route10-eco: 10.8%).

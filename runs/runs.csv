@@ -50,3 +50,8 @@ route11,6e6dd66,detailed route (36527 to 0 violations in 9 iterations; 2.760 m),
 route11,6e6dd66,final extraction (no antenna round; 97 nets over an antenna rule),0.461,0.000,0.100,0,0,
 route11,6e6dd66,signoff run (ss; not recorded; clocks: one clock pin 206.2 ps at tt; 284 slew pins),,,,0,0,347950
 route11,d6138c9,two antenna rounds (91 to 5 to 2 nets); timing stage with design repair; final extraction,0.431,0.000,0.097,0,0,
+route11-eco,d6138c9,first ECO build (antenna rounds after the timing stage); final extraction with the corrected deck,-0.004,-0.004,0.067,0,0,
+route11-eco,d6138c9,signoff run (ss; not recorded; 2 endpoints miss setup),-0.053,-0.104,,0,0,
+route11-eco,c2c1c8c,antenna rounds before the timing stage; final extraction with the corrected deck,0.191,0.000,0.065,0,0,
+route11-eco,e861204,route11 run: signoff run (ss; recorded; SIGNOFF OPEN 28 pass),0.116,,0.077,0,0,370348
+route11,e861204,route11 run: signoff run (recorded; SIGNOFF OPEN 27 pass; hold at ff),0.095,,0.007,0,0,350574

@@ -2,34 +2,34 @@
 
 YAMBA-ACQ is the dual-band L1/L5 GNSS acquisition engine of an industrial receiver: one flat block, `yamba_acq`, on sky130hd at 81.84 MHz, with two 1,024-point FFT correlators, nine SRAM macros and an AHB-Lite register file. It records a 1 ms L1 snapshot, searches it for one satellite at a time over up to eight Doppler bins, and confirms each detection with a 0.1 ms L5 window searched at ten times the code resolution. It is built at `FFT_WIDTH` 14, which gives 36,821 cells by the flow's synthesis count and 36,812 by sign-off's size check (RTL of commit 52eb590).
 
-![routed block with fill, run route10](runs/yamba_acq_routed.png)
+![routed block with fill, run route11](runs/yamba_acq_routed.png)
 
-**Status: release 1.0 (commit 18cc9e9), not signed off.** Neither level reaches SIGNOFF PASS: both give SIGNOFF OPEN, with antenna, clocks and electrical open and every other check passing (runs/release_1.0.rst). The RTL was frozen at commit dc53b58 and changed once after freeze, at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables. The idle power breakdown of the first layout (runs/idle_power_route5.rst) is its reason, and the design review row O4 its record. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5, runs/route6.rst to runs/route9.rst). The block's layout is route10 (runs/route10.rst, flow of commit 4594645): its repair stage on the routed wires takes detoured buffer chains out and delays early port registers' clocks, and a timing ECO stage repairs setup and hold on the routed wires extracted as sign-off reads them. The late kit update's ECO level, `yamba_acq_eco`, is built by `make eco` on route10 (runs/route10_eco.rst): banned cells replaced, a route of the whole block, repair on the routed wires, and a timing stage on the corrected deck's maximum and minimum extraction. Release 1.0's run, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 18cc9e9 with the kept build folder (no stage was rebuilt), gives for `yamba_acq` SIGNOFF OPEN with 26 checks passing, and for `yamba_acq_eco` SIGNOFF OPEN with 27 checks passing, frozen among them; in both, setup, hold, recovery and removal pass at every corner in both modes, with routing, DRC, LVS, IR, power, crossings, equivalence, gate-level runs, mutants and the bench. Antenna, clocks (clk_core's port-register skew, one clock pin's slew) and electrical (slew and capacitance) stay open, each with its row in signoff/pending and the open items below, and the own clock-tree script fails on both.
+**Status: not signed off; release 1.0 (commit 18cc9e9) stands, and main carries route11.** Neither level reaches SIGNOFF PASS. The RTL was frozen at commit dc53b58 and changed once after freeze, at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables. The idle power breakdown of the first layout (runs/idle_power_route5.rst) is its reason, and the design review row O4 its record. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5, runs/route6.rst to runs/route10.rst). Release 1.0 was made on route10 (runs/release_1.0.rst). route11 (runs/route11.rst) found why route10's wires were long: the scan stitch ordered every chain by x over the whole die, so the chains ran 1,778 mm from flop to flop; stitched by bands of rows they run 132 mm, the global route needs 3.43 m of wire in place of 6.48 m and overflows nowhere, and the detailed route converges in 10 minutes. route11 also aims the port-register clocks at the clock's mean arrival, runs two antenna rounds after the repair on both levels, and puts the ECO's antenna rounds ahead of its timing stage. Its run, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14` from a clean clone of commit e861204 with the kept build folder (18:39:38 to 19:44:19 UTC; runs/route11.rst), gives for `yamba_acq` SIGNOFF OPEN with 27 checks passing, and for `yamba_acq_eco` SIGNOFF OPEN with 28 checks passing, frozen among them; in both, setup, hold, recovery and removal pass at every corner in both modes, and the clock check passes (port-register skew and clock-pin slew), with routing, DRC, LVS, IR, power, crossings, equivalence, gate-level runs, mutants and the bench. Antenna (2 and 4 nets) and electrical (slew and capacitance) stay open, each with its row in signoff/pending and the open items below; of the own scripts, the clock tree (insertion and skew) and idle power (15.4% and 15.1% of full load against 15%) fail on both.
 
 Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over the core, as the floorplan tool and sign-off count it. At 46% the RTL of commit 52eb590 (277,235 um2 of cells and 2,385,755 um2 of macros) gives a core of 2,846.94 by 2,034.56 um and a die of 2,867.18 by 2,056.32 um (5.896 mm2, aspect 1.394).
 
 ## Targets
 
-Figures come from release 1.0's run, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14` at commit 18cc9e9 (runs/release_1.0.rst; sign-off figures in runs/signoff.csv), unless a row names another run: `signoff run` on each level, and the own scripts (`make own-checks`, `make eco-own-checks`) on each level's final files and hand-off SPEF, which is extracted with the rules that sign-off takes at each corner. The block's layout is route10 (flow of commit 4594645) and the ECO level's route10-eco (flow of commit 11a7526). Every path through an SRAM rests on its typical-only model, so those slacks are estimates.
+Figures come from route11's run, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14` at commit e861204 from a clean clone with the kept build folder (runs/route11.rst; sign-off figures in runs/signoff.csv), unless a row names another run: `signoff run` on each level, and the own scripts (`make own-checks`, `make eco-own-checks`) on each level's final files and hand-off SPEF, which is extracted with the rules that sign-off takes at each corner. The block's layout is route11 (flow of commit d6138c9) and the ECO level's route11-eco (flow of commit c2c1c8c). Release 1.0's figures (route10) are in runs/release_1.0.rst. Every path through an SRAM rests on its typical-only model, so those slacks are estimates.
 
-| Target | Limit | yamba_acq, route10 | yamba_acq_eco, route10-eco |
+| Target | Limit | yamba_acq, route11 | yamba_acq_eco, route11-eco |
 |---|---|---|---|
 | Starting utilization | 46% of cells and macros over the core | 46.0%, `make utilization` | 46.0% (the block's netlist) |
 | Die area and aspect | 5.76 to 6.00 mm2, 1.35 to 1.45 | 5.896 mm2, 1.394 (signoff goals) | same outline (frozen passes) |
-| Global route | no overflow | 2 gcells of capacity 0 over by one after the first route, 3 after the antenna repair's incremental route (usage 27.9%; route8's global route, which route10 keeps) | 1 gcell of capacity 0 over by one in the ECO's route of the whole block |
+| Global route | no overflow | no overflow in the first route (13.5% of the tracks) nor after the repair and the antenna rounds on the guides (stage logs) | no overflow in the ECO's route of the whole block (stage log) |
 | Detailed route, DRC, LVS | clean | 0 router violations; routing, drc and lvs pass | 0 router violations; routing, drc and lvs pass |
-| Core clock period at ss, with OCV and uncertainty | 12.218 ns | pass (worst setup +0.011 ns) | pass (worst setup +0.070 ns) |
-| Hold, recovery and removal, both modes, ss, tt and ff | 0 ns | pass (worst hold +0.100 ns) | pass (worst hold +0.103 ns) |
+| Core clock period at ss, with OCV and uncertainty | 12.218 ns | pass (worst setup +0.095 ns) | pass (worst setup +0.116 ns) |
+| Hold, recovery and removal, both modes, ss, tt and ff | 0 ns | pass (worst hold +0.007 ns at ff) | pass (worst hold +0.077 ns) |
 | Port budgets, uncertainties, derates in the SDC | locked limits | pass (sdc, constrained, exceptions) | pass |
 | Crossings | listed schemes | pass | pass |
-| clk_core insertion delay | 3.5 ns | 6.512 ns at ss (missed), `make clock_tree` | 7.213 ns at ss (missed; the block's tree, kept) |
-| clk_core skew, SRAM clock pins included | 0.6 ns | 3.031 ns at ss (missed), `make clock_tree` | 3.472 ns at ss (missed) |
-| Clock-pin slew at tt | 150 ps | 173.3 ps on 1 of 4,510 pins (missed) | 188.0 ps on 1 of 4,510 pins (missed) |
-| Port-register skew | 3% of the period or 500 ps | clk_core 1.192 ns at ss and 0.559 ns at tt (missed); clk_smp and clk_ahb pass | clk_core 1.115 ns at ss and 0.595 ns at tt (missed); clk_smp and clk_ahb pass |
-| Slew and capacitance | Liberty and SDC limits | 5,626 pins over slew and 181 over capacitance at ss (missed) | 11,410 and 160 at ss (missed) |
-| Antenna | clean | 519 nets (missed) | 871 nets (missed) |
-| Banned cells of the late kit update | none | not applicable | 0 of 459,390 instances, `make eco-banned-count` |
-| Idle standard-cell power | 15% of full load | 11.7% (4.166 of 35.739 mW, extracted), `make idle_power` | 10.8% (4.386 of 40.708 mW, corrected extraction) | |
+| clk_core insertion delay | 3.5 ns | 5.316 ns at ss (missed), `make clock_tree` | 5.569 ns at ss (missed; the block's tree, kept) |
+| clk_core skew, SRAM clock pins included | 0.6 ns | 2.270 ns at ss (missed), `make clock_tree` | 2.395 ns at ss (missed) |
+| Clock-pin slew at tt | 150 ps | pass (111.8 ps, worst of 4,510 pins) | pass (119.5 ps, worst of 4,510 pins) |
+| Port-register skew | 3% of the period or 500 ps | pass on every clock at every corner (clk_core 0.347 ns at ss) | pass on every clock at every corner (clk_core 0.396 ns at ss) |
+| Slew and capacitance | Liberty and SDC limits | 182 pins over slew and 2 over capacitance at ss, 1 over capacitance at tt (missed) | 354 pins over slew and 14 over capacitance at ss, 3 and 2 over capacitance at tt and ff (missed) |
+| Antenna | clean | 2 nets (missed) | 4 nets (missed) |
+| Banned cells of the late kit update | none | not applicable | 0 of 419,592 instances, `make eco-banned-count` |
+| Idle standard-cell power | 15% of full load | 15.4% (3.643 of 23.644 mW, extracted), `make idle_power` (missed; route10: 11.7%) | 15.1% (3.772 of 25.020 mW, corrected extraction; missed; route10-eco: 10.8%) |
 | Static IR drop | 3% per rail | pass | pass |
 | One L1 Doppler bin | 12,500 cycles | 11,955 (bench_bin_cycles) | 11,955 |
 | Six-bin search | 95,000 cycles | 78,508 (bench_search_cycles) | 78,508 |
@@ -39,27 +39,28 @@ Figures come from release 1.0's run, `make signoff SIGNOFF_FLAGS=--record SIGNOF
 
 | Check | Result |
 |---|---|
-| Testbench, twelve runs (tb/) | all pass (route10, signoff bench; also on the ECO level) |
-| Coverage | pass (route10, signoff coverage, also in CI) |
-| Mutants | 29 of 30, and 20 of 20 in control logic, caught (signoff mutants passes on route10 and on the ECO level) |
-| Gate-level runs of the bench | 24 of 24 on the synthesized and final netlists of route10 and of the ECO level (signoff gatesim) |
-| Equivalence, RTL match, structure | all items pass on route10's final netlist and on the ECO level's |
+| Testbench, twelve runs (tb/) | all pass (route11, signoff bench; also on the ECO level) |
+| Coverage | pass (route11, signoff coverage: 98.9% of lines and 98.1% of branches; also in CI) |
+| Mutants | 29 of 30, and 20 of 20 in control logic, caught (signoff mutants passes on route11 and on the ECO level) |
+| Gate-level runs of the bench | 24 of 24 on the synthesized and final netlists of route11 and of the ECO level (signoff gatesim) |
+| Equivalence, RTL match, structure | all items pass on route11's final netlist and on the ECO level's |
 | Unit benches (tests/unit) | butterfly and transform bit-exact against the model at FFT_WIDTH 14, 15 and 16 |
-| Scan shift through all eight chains | passes on route10 and on the ECO level (chains of 563 and 564 flops), `make scan_shift` |
-| Four-state simulation | passes on the RTL, the synthesized netlist, and route10's and the ECO level's final netlists, `make four_state` |
+| Scan shift through all eight chains | passes on route11 and on the ECO level (chains of 563 and 564 flops), `make scan_shift` |
+| Scan chain wire | 12.6 to 22.5 mm a chain from flop to flop at global placement, against at most 40 mm (CI's floorplan check, which fails on route10's placement and on a scattered chain) |
+| Four-state simulation | passes on the RTL, the synthesized netlist, and route11's and the ECO level's final netlists, `make four_state` |
 
 One mutant survives: a read-pointer synchronizer stage of the request queue without its reset. A fabric reset of legal length flushes it from the already reset core side, so no legal test has shown it, although the bench checks the queue status back to back after every fabric reset.
 
 ## Open items
 
-Each miss below lists its attempts; runs/route9.rst, runs/route10.rst and runs/route10_eco.rst have the latest, and the earlier records the rest.
+Each miss below lists its attempts; runs/route11.rst has the latest, and the earlier records the rest.
 
-- Clocks: the clk_core tree misses its insertion and skew targets (6.512 and 3.031 ns at ss on route10's routed wires extracted with the kit's maximum rules, `make clock_tree` in release 1.0's run); five tree structures were tried (runs/route6.rst to runs/route8.rst). Port-register skew: route10's clock-buffer chains ahead of early port registers (flow/port_clocks.tcl, first tried as route9b) brought clk_smp within its bound (route9a: 1.103 ns), but clk_core went from 0.956 to 1.192 ns at ss, since the chains are sized on the repair's placement estimate and `u_regs.u_res_fifo.entry[2][34]_reg`, behind seven `clkbuf_1`, arrives last after the route (5.335 ns against a mean of 4.143). The chains' aim is wrong as well: flow/port_clocks.tcl delays the early port registers to within the bound of the latest port register, while sign-off holds each port register within the bound of the mean clock arrival over all the clock's registers. On the ECO level's routed wires (flow's extraction with the corrected maximum rules, runs/route10_eco.rst) that mean is 4.385 ns at ss, as sign-off's, and clk_core's 13 port registers arrive from 5.140 to 5.773 ns: ten behind chains of one to eight or more `clkbuf_1`, whose first buffers see 3.83 to 5.25 ns, and three without a chain behind far buffers of gated subtrees (`u_combine.l5_read_addr[1]_reg` 5.669 ns, `u_corr_l1.u_doppler_step.bits[16]_reg` 5.568 ns, `u_combine.position[6]_reg` 5.140 ns; a probe session by hand on the ECO's database after the first build of its timing stage, not part of the flow). Taking the chains out alone would therefore not pass: those three, and `u_corr_l5.g_l5.write_count[6]_reg`, whose one chain buffer sees 5.25 ns, need clock taps nearer the root, and the chains need the clock's mean as their aim. A probe session by hand on route10's final database with its hand-off SPEF (new connections unrouted and without parasitics, not part of the flow) read clk_core's worst port-register deviation from the mean at 1.459 ns at ss, 1.220 ns with every chain taken out, and 0.819 ns with the registers still late moved one clock level up as well (`u_corr_l1.u_doppler_step.bits[16]_reg` then 4.961 ns, `u_combine.done_reg` 3.631 ns, against a mean of 4.143 ns). Neither was built this session, since a change of the block's layout rebuilds the ECO level (about three hours). One clock pin, `u_corr_l5.u_nco.products_even_1[31]_reg/CLK`, sees 173.3 ps at tt (route9a: 172.9 ps).
-- Electrical: 5,626 pins over the slew limit and 181 over capacitance at ss on route10, the worst at two antenna diodes (4.567 ns) and at the L1 surface SRAM's read outputs. repair_design judges a net on its extraction but buffers it on its own estimate of the route. Attempts: route8 and route9a (repair before the route), route9d's net-by-net repair with a 700 um wire limit (flow/long_nets.tcl; did not reach a routed block, since its router converged far more slowly), route10's removal of detoured buffer chains (82 chains to 6 on the final database; 5,394 pins over the slew limit on route9a, 5,626 on route10).
-- Antenna: 519 nets on route10. Antennas are repaired on the global route's guides in five rounds; the detailed route leaves new ones. Attempts: a round after the detailed route in the routing session (route7, route8: stopped), in a session of its own (route8: 36,475 to 2,909 router violations in 40 minutes, stopped), and diodes at the violating pins of the detailed wires in the repair stage (route9c, route9d: stopped in the route). The ECO level carries such diodes, and its route of the whole block breaks 882 nets.
-- Global route: two or three gcells of capacity 0 over the top edge of the north row overflow by one each, where the L5 macros' write-face pins are reached. The stage lets up to 20 such gcells through and reports each. Their cause is not found.
-- The late kit update's ECO level (runs/route10_eco.rst) passes every check but antenna, clocks and electrical. Antenna: 871 nets (route10: 519); the ECO's diodes sit at the pins that route10's wires broke, and its route of the whole block breaks others; it runs no antenna round after its routes, since such rounds after a detailed route did not converge on the block (below). Clocks: the ECO keeps the block's tree and port-register chains, so it misses as the block does (clk_core port skew 1.115 ns at ss; one clock pin at 188.0 ps at tt). Electrical: 11,410 pins over the slew limit at ss against the block's 5,626; the route of the whole block makes 233 nets more than twice as long as the block's own route (the capture unit's reset net from 0.312 to 1.206 pF, 9.548 ns of slew at its 43 reset pins), which trial global routes trace to the congestion iterations (7.50 m of global wire with the flow's 30, 6.79 m with 5, 5.75 m with none but a total overflow of 78,721). Attempts on the ECO's route (runs/route9.rst, runs/route9a_eco.rst, runs/route10_eco.rst): routes of only the touched nets among kept wires (stalled in the first iteration), from an incremental global route (stalled at 16,676), a route of the whole block (clock nets routed anew: setup -5.379 ns), the sixth build on route9a with the clock wires kept (16 violations left, setup -0.671 ns), and the build on route10 with a timing stage whose detoured nets get guides over their pins' box, which passes routing, DRC, LVS and slack. The ECO's slack before that stage: setup -0.723 ns and recovery -0.707 ns at ss (recorded run at commit 9d0fa08).
-- Release 1.0 (commit 18cc9e9) ran `make signoff` from a clean clone with the build folder kept between sessions, so it took every stage database as built (their stage keys matched) and ran the sign-offs, own scripts and hand-off views; `make signoff` from an empty build folder, which rebuilds synthesis, layout and ECO (about seven hours at 12 threads), was not run. The databases were built stage by stage at the commits named in the run records.
+- Clocks: the clk_core tree misses its insertion and skew targets (5.316 and 2.270 ns at ss on route11's routed wires extracted with the kit's maximum rules, `make clock_tree` in route11's run; route10: 6.512 and 3.031 ns); five tree structures were tried (runs/route6.rst to runs/route8.rst), and route11 changed only the wiring around the tree. The clock check of sign-off passes on both levels since route11: the repair stage's shift session aims the port registers at the clock's mean arrival, with clock-buffer chains ahead of early ones and tap buffers one level up the tree for late ones (flow/port_clocks.tcl); route10's chains aimed at the latest port register and missed by 1.192 ns at ss.
+- Electrical: the block has 182 pins over the slew limit and 2 over capacitance at ss, and 1 over capacitance at tt (route10: 5,626 and 181). 118 of the slew pins are the loads of one scan-enable tree net (`scan_en_buffered_tree_0_36`, 117 pins on one `buf_8`, 0.64 pF): scan_en is held constant in the function mode's sessions, where the design repair runs, and the shift session repairs only hold, so no session repairs the scan-enable tree on its routed wires. 59 are on the nets of the inputs `ahb_hwdata[0]` and `[4]` (the input buffer of `ahb_hwdata[0]` stands 630 um south of its pin). The capacitance misses are a read register of an L5 spectrum bank and the L1 surface SRAM's `dout1[23]`. Attempts: route8 and route9a (repair before the route), route9d's net-by-net repair (did not reach a routed block), route10's removal of detoured buffer chains, and route11's stitch by bands (5,626 to 284 pins) and design repair with 10% margins on the kit's maximum rules in the timing stage (284 to 182). The ECO level has 354 pins over slew and 14, 3 and 2 over capacitance at ss, tt and ff; they were not grouped by net.
+- Antenna: 2 nets on the block after two antenna rounds on the routed wires (91 to 5 to 2 nets; route10: 519), and 4 on the ECO level after its two rounds (257 to 31 to 4; route10-eco: 871). A third round with `repair_antennas -jumper_only` in a trial left the block's nets as they were. Attempts before route11: rounds in the routing session (route7, route8: stopped), in a session of their own at route8's congestion (2,909 router violations after 40 minutes, stopped), and diodes at the violating pins (route9c, route9d: stopped in the route).
+- Idle power: 15.4% of full load on route11 (3.643 of 23.644 mW in standard cells at tt, extracted; `make idle_power` in route11's run), over the 15% target; route10 read 11.7% (4.166 of 35.739 mW). The full-load figure fell by a third with the wire (route10's chains ran their scan hops on the functional nets of their flops), the idle figure by an eighth, so the ratio rose. The idle power of route11 has not been broken down by clock and unit as route5's was (runs/idle_power_route5.rst), so its largest parts are not known. The design review's 5.42 mW (row O4) was 15% of route5's full load; at route11's full load 15% is 3.547 mW, 0.096 mW under the idle figure.
+- The late kit update's ECO level (runs/route11.rst) passes every check of sign-off but antenna and electrical, the clock tree's own targets aside. Its timing stage now follows its antenna rounds: run after them, the rounds had taken setup to -0.053 ns at ss on 2 endpoints (first build of route11-eco).
+- route11's run ran `make signoff` from a clean clone with the build folder kept between sessions, so it took every stage database as built (their stage keys matched) and ran the hand-off views, the sign-offs and the own scripts; `make signoff` from an empty build folder was not run. The databases were built stage by stage at the commits named in runs/route11.rst, in worktrees and build folders of their own, and moved into the build folder with their keys.
 - The locked limits give a planned size of 76,000 cells, twice the requirements' estimate. The locked file can't be mended here, so signoff/pending lists it and the project holds itself to 38,000.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
 
@@ -75,6 +76,6 @@ The machine's `signoff` command is the project's sign-off; only its SIGNOFF PASS
 
     make test
 
-runs the model's self-test, the check that tests/cases equals its generator's output, the unit benches, `signoff run signoff/yamba_acq.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supplies, and the floorplan and scan targets), and `signoff run --early` on the placed database and, for the ECO level, on the synthesized netlist with the corrected extraction rules. `.ci/run` calls it. `make gds` builds every stage to GDS, `make handoff` writes the hand-off views (LEF, netlist, SDC, and SPEF and Liberty at each corner), `make own-checks` runs the project's own scripts on the final files, and `make signoff` does all of these and the whole `signoff run`, outside CI.
+runs the model's self-test, the check that tests/cases equals its generator's output, the unit benches, `signoff run signoff/yamba_acq.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supplies, and the floorplan and scan targets, the chains' flop-to-flop wire among them), and `signoff run --early` on the placed database and, for the ECO level, on the synthesized netlist with the corrected extraction rules. `.ci/run` calls it. `make gds` builds every stage to GDS, `make handoff` writes the hand-off views (LEF, netlist, SDC, and SPEF and Liberty at each corner), `make own-checks` runs the project's own scripts on the final files, and `make signoff` does all of these and the whole `signoff run`, outside CI.
 
 doc/specification.rst is the specification, doc/interface.rst the ports, registers and records, doc/design_review.rst the review table, and doc/integration.rst the notes for chip integration. runs/ keeps the run table and a record of each run that decided something.
