@@ -59,7 +59,7 @@ Each miss below lists its attempts; runs/route11.rst has the latest, and the ear
 - Electrical: the block has 182 pins over the slew limit and 2 over capacitance at ss, and 1 over capacitance at tt (route10: 5,626 and 181). 118 of the slew pins are the loads of one scan-enable tree net (`scan_en_buffered_tree_0_36`, 117 pins on one `buf_8`, 0.64 pF): scan_en is held constant in the function mode's sessions, where the design repair runs, and the shift session repairs only hold, so no session repairs the scan-enable tree on its routed wires. 59 are on the nets of the inputs `ahb_hwdata[0]` and `[4]` (the input buffer of `ahb_hwdata[0]` stands 630 um south of its pin). The capacitance misses are a read register of an L5 spectrum bank and the L1 surface SRAM's `dout1[23]`. Attempts: route8 and route9a (repair before the route), route9d's net-by-net repair (did not reach a routed block), route10's removal of detoured buffer chains, and route11's stitch by bands (5,626 to 284 pins) and design repair with 10% margins on the kit's maximum rules in the timing stage (284 to 182). The ECO level has 354 pins over slew and 14, 3 and 2 over capacitance at ss, tt and ff; they were not grouped by net.
 - Antenna: 2 nets on the block after two antenna rounds on the routed wires (91 to 5 to 2 nets; route10: 519), and 4 on the ECO level after its two rounds (257 to 31 to 4; route10-eco: 871). A third round with `repair_antennas -jumper_only` in a trial left the block's nets as they were. Attempts before route11: rounds in the routing session (route7, route8: stopped), in a session of their own at route8's congestion (2,909 router violations after 40 minutes, stopped), and diodes at the violating pins (route9c, route9d: stopped in the route).
 - Idle power: 15.4% of full load on route11 (3.643 of 23.644 mW in standard cells at tt, extracted; `make idle_power` in route11's run), over the 15% target; route10 read 11.7% (4.166 of 35.739 mW). The full-load figure fell by a third with the wire (route10's chains ran their scan hops on the functional nets of their flops), the idle figure by an eighth, so the ratio rose. The idle power of route11 has not been broken down by clock and unit as route5's was (runs/idle_power_route5.rst), so its largest parts are not known. The design review's 5.42 mW (row O4) was 15% of route5's full load; at route11's full load 15% is 3.547 mW, 0.096 mW under the idle figure.
-- The late kit update's ECO level (runs/route11.rst) passes every check of sign-off but antenna and electrical, the clock tree's own targets aside. Its timing stage now follows its antenna rounds: run after them, the rounds had taken setup to -0.053 ns at ss on 2 endpoints (first build of route11-eco).
+- The late kit update's ECO level (runs/route11.rst) passes every check of sign-off but antenna and electrical; of its own targets, the clock tree's insertion and skew and the idle power miss, as the block's do. Its timing stage now follows its antenna rounds: run after them, the rounds had taken setup to -0.053 ns at ss on 2 endpoints (first build of route11-eco).
 - route11's run ran `make signoff` from a clean clone with the build folder kept between sessions, so it took every stage database as built (their stage keys matched) and ran the hand-off views, the sign-offs and the own scripts; `make signoff` from an empty build folder was not run. The databases were built stage by stage at the commits named in runs/route11.rst, in worktrees and build folders of their own, and moved into the build folder with their keys.
 - The locked limits give a planned size of 76,000 cells, twice the requirements' estimate. The locked file can't be mended here, so signoff/pending lists it and the project holds itself to 38,000.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
