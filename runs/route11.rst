@@ -119,6 +119,14 @@ session read setup +0.191 ns and hold +0.065 ns on the corrected extraction. No 
 419,592 (``make eco-banned-count``). ``signoff run --only slack,antenna,electrical,clocks`` on it (not
 recorded) read setup +0.116 ns and hold +0.077 ns, with clocks passing.
 
+Pictures
+--------
+
+``runs/yamba_acq_routed.png`` is the final build's routed block with fill, made by ``flow/picture.py`` from its
+``6_final.def``. ``runs/yamba_acq_groute.png`` is the same script's picture of the legal placement with the
+congestion report of ``8_groute`` (the first build's, which the final build keeps): it marks no gcell, since no
+gcell overflows.
+
 Sign-off of both levels
 -----------------------
 

@@ -128,7 +128,8 @@ Hold misses on 54 of the paths in the stage's hold report in function mode, all 
 the sample domain into the capture unit (worst -0.900 ns, ``u_rst_smp.stage[1]_reg`` to
 ``u_capture.start_count[6]_reg``), which the hold stage had met on placement parasitics. The layout picture
 ``runs/yamba_acq_groute.png`` (made by ``flow/picture.py`` from the legal placement and the congestion report
-of this stage) marks the nine gcells in red along the top edge of the north row.
+of this stage) marks the nine gcells in red along the top edge of the north row. That picture now holds route11's (runs/route11.rst); route6's is in the history of the file at the commit that
+added this record.
 
 Detailed route
 --------------
