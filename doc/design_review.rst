@@ -130,8 +130,8 @@ The plan of YAMBA-ACQ was reviewed against the requirements before design work b
    * - O4
      - The first layout had the unit gates and measured 6.27 mW at idle against the 5.42 mW allowed. Removing its delay-buffer chain was estimated to save well under 1 mW.
      - serious
-     - The idle power is broken down by clock and unit (runs/idle_power_route5.rst). The register file's storage and configuration registers and the capture unit's record logic are gated by their enables, and the tree is built without delay buffers, which drew 2.1 mW at idle in route5.
-     - The idle power script on the routed netlist (runs/route6.rst).
+     - The idle power is broken down by clock and unit (runs/idle_power_route5.rst). The register file's storage and configuration registers and the capture unit's record logic are gated by their enables, and the tree is built without delay buffers, which drew 2.1 mW at idle in route5. After route11 measured 15.4% (runs/idle_power_route11.rst: the scheduler's request fields, clocked in every idle cycle, drew 0.57 mW), those fields load only with a request.
+     - The idle power script on the routed netlist (runs/route6.rst, runs/route11.rst, runs/route12.rst).
    * - O5
      - The withdrawn outline's 76% is sign-off's figure on the routed cells. On the synthesized cells it is 74%.
      - minor

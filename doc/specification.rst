@@ -786,4 +786,4 @@ The tree builder's binary trees below the branch buffers are deeper and less eve
 Idle power
 ~~~~~~~~~~
 
-With no request queued and all three clocks running, the standard-cell power must be at most 15% of the full-load power of the workload run. In that state both unit gates are closed, and only the core trunk up to the gates, the scheduler with its enable-gated registers, the synchronizers, the capture unit's strobes and counts, and the AHB front end still switch. The breakdown of the first layout's idle power by clock and unit is in the run record idle_power_route5: its clk_core tree drew 4.25 mW of the 6.27 mW, 2.13 mW of it in the delay-buffer chain of the tree builder, which the structured tree does not have. The gates near the root make the idle power small because the clock tree's own switching dominates standard-cell power while the engine waits. The idle run of the testbench gives the activity, and the idle power script on the routed netlist gives the ratio, which the run records hold.
+With no request queued and all three clocks running, the standard-cell power must be at most 15% of the full-load power of the workload run. In that state both unit gates are closed, and only the core trunk up to the gates, the scheduler with its enable-gated registers, the synchronizers, the capture unit's strobes and counts, and the AHB front end still switch. The breakdown of the first layout's idle power by clock and unit is in the run record idle_power_route5: its clk_core tree drew 4.25 mW of the 6.27 mW, 2.13 mW of it in the delay-buffer chain of the tree builder, which the structured tree does not have. The scheduler's 70 request-field registers load only in the cycle that takes a request from the queue's head, so that their leaf gate stays closed while the engine waits; route11's breakdown (run record idle_power_route11) found them clocked in every idle cycle, at 0.57 mW of its 3.64 mW. The gates near the root make the idle power small because the clock tree's own switching dominates standard-cell power while the engine waits. The idle run of the testbench gives the activity, and the idle power script on the routed netlist gives the ratio, which the run records hold.

@@ -328,7 +328,9 @@ module scheduler #(
             state <= next_state;
     end
 
-    // request intake
+    // request intake: the request fields load only with a request at the queue's head, so that their 70
+    // registers and their leaf gate hold still while the engine idles (0.57 mW of route11's 3.64 mW idle
+    // standard-cell power went to them). No state reads them in IDLE.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             req_pop <= 1'b0;
@@ -343,7 +345,7 @@ module scheduler #(
             req_offset <= 14'sd0;
         end else begin
             req_pop <= (state == IDLE) && req_valid;
-            if (state == IDLE) begin
+            if ((state == IDLE) && req_valid) begin
                 req_prn <= req_data[5:0];
                 req_bins_last <= req_data[8:6];
                 req_l5 <= req_data[9];
