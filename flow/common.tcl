@@ -54,6 +54,18 @@ proc read_constraints {} {
   read_sdc $sdc_func
 }
 
+# Design repair with the test inputs free. The function mode's constraints hold scan_en and test_mode by case
+# analysis, and repair_design leaves constant nets alone, so without this only the placement stage's repair
+# saw their trees: route11's repair on the routed wires left 117 scan-enable pins on one tile buffer
+# (scan_en_buffered_tree_0_36, buf_8, 0.64 pF) at up to 1.615 ns of slew at ss, 118 of the block's 182 slew
+# misses at sign-off. The shift mode's constraints, which hold them at 1, need no such step.
+proc repair_design_all {args} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design {*}$args
+  set_case_analysis 0 $test_ports
+}
+
 # new cells join the supply nets before each save
 proc write_stage {name} {
   global build_dir

@@ -17,7 +17,7 @@ report_clock_skew -scenes slow -include_internal_latency -digits 3 >> $report_di
 report_clock_skew -hold -scenes fast -include_internal_latency -digits 3 >> $report_dir/7_cts_clock.txt
 
 # The leaf gates moved to their registers, which leaves their enable nets long and unbuffered.
-repair_design
+repair_design_all
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
 detailed_placement -max_displacement {1000 400}

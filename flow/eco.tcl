@@ -90,7 +90,7 @@ report_stage eco_swapped
 utl::info FLW 6 "eco_swapped worst hold slack: [sta::format_time [sta::worst_slack_cmd min] 3]"
 
 # repair with the permitted cells
-repair_design
+repair_design_all
 if {$eco_long_nets} {
   repair_long_nets $long_net_slew_limit $long_net_margin $long_net_length
 }

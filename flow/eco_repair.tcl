@@ -47,7 +47,7 @@ utl::info FLW 6 "${name}_start worst hold slack: [format %.3f [worst_slack -min]
 
 record_start
 if {$mode eq "func"} {
-  repair_design
+  repair_design_all
   repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $route_repair_hold_margin -repair_tns 100

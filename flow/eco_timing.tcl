@@ -75,6 +75,11 @@ for {set round 0} {$round <= $eco_timing_rounds} {incr round} {
   read_sdc constraints/func.sdc
 
   record_start
+  # Slew and capacitance on the corrected maximum rules, with margins, as the block's timing stage repairs on
+  # the kit's (flow/route_eco.tcl): route11's ECO level had 354 pins over the slew limit and 14 over
+  # capacitance at ss at sign-off, among them 24 loads of an L5 butterfly net (window[14], o21ai_4) that the
+  # corrected capacitance had pushed over.
+  repair_design_all -slew_margin $eco_timing_slew_margin -cap_margin $eco_timing_cap_margin
   repair_timing -setup -setup_margin $eco_timing_setup_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_timing_hold_margin -repair_tns 100
   set chained [hold_chains $eco_delay_buffer $eco_timing_hold_margin $route_repair_chain_rounds \

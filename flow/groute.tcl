@@ -92,7 +92,7 @@ if {$trial} {
 # minutes the repair had placed 4 of them for 397 endpoints.
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
-repair_design
+repair_design_all
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement {500 100}
 check_placement
@@ -129,7 +129,7 @@ repair_antennas $diode_cell -iterations $groute_antenna_iterations -ratio_margin
 check_antennas -report_file $report_dir/8_groute_antennas.txt
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
-repair_design
+repair_design_all
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement {500 100}
 check_placement

@@ -66,12 +66,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Function mode holds the test inputs by case analysis, and repair_design leaves constant nets alone, so the
-# scan enable and test mode nets are freed for it to buffer them.
+# with the scan enable and test mode nets freed for the repair to buffer them (flow/common.tcl)
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design_all
 
 # spread the new buffers before timing repair, since they land where the channels are already full
 global_placement -incremental -density $place_density -pad_left $cell_padding -pad_right $cell_padding

@@ -50,7 +50,7 @@ record_start
 # Slew and capacitance on the kit's maximum rules, as sign-off reads them at ss, with a margin: route11's
 # sign-off before this found 284 pins over the slew limit and 16 over capacitance at ss that the repair
 # stage, on the flow's nominal extraction, had left.
-repair_design -slew_margin $route_eco_slew_margin -cap_margin $route_eco_cap_margin
+repair_design_all -slew_margin $route_eco_slew_margin -cap_margin $route_eco_cap_margin
 repair_timing -setup -setup_margin $route_eco_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $route_eco_hold_margin -repair_tns 100
 set chained [hold_chains $route_repair_hold_buffer $route_eco_hold_margin $route_repair_chain_rounds \

@@ -78,7 +78,7 @@ if {$mode eq "shift"} {
   }
 }
 if {$mode eq "func"} {
-  repair_design
+  repair_design_all
   # No buffer removal: removing a buffer merges the global routes of its two nets, and a net whose route was
   # read from the guides of the database has no segment ending at the pin position, so that route8's repair
   # stopped with GRT-0703 (No segment was found in the routing that connects to the pin position).

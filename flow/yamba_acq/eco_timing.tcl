@@ -3,6 +3,9 @@
 # corners, as the block's stage 9_eco uses (flow/yamba_acq/route_eco.tcl).
 set eco_timing_setup_margin 0.1
 set eco_timing_hold_margin 0.1
+# Margins (%) of the design repair in each round, ahead of the timing repair, as the block's timing stage has.
+set eco_timing_slew_margin 10
+set eco_timing_cap_margin 10
 # Rounds of extraction, repair and route; a last extraction follows the last round. The rounds go on until
 # a round's extraction reads at least this setup slack (ns): route11's ECO stopped at +0.001 ns, and after the
 # antenna rounds sign-off read -0.053 ns at ss.
