@@ -7,7 +7,7 @@ FLOW_DIR := flow
 export DESIGN FFT_WIDTH BLOCK_DIR BUILD_DIR RTL_FILES FLOW_DIR
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
-ANTENNA_ROUNDS ?= 2
+ANTENNA_ROUNDS ?= 3
 
 B := $(BUILD_DIR)
 KEY := $(FLOW_DIR)/stage_key.sh

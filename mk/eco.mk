@@ -7,7 +7,7 @@ ECO_SELFTEST_DIR ?= build/eco_selftest
 ECO_SELFTEST_ODB ?= $(B)/7_cts.odb
 # rounds of diodes for the antennas that the ECO's new wires break (flow/antenna.tcl), each in a session of
 # its own, as for the block (see the Makefile's ANTENNA_ROUNDS)
-ECO_ANTENNA_ROUNDS ?= 2
+ECO_ANTENNA_ROUNDS ?= 3
 export ECO_KIT
 
 # the kit's views that the notice and the corrected deck are derived from

@@ -66,3 +66,43 @@ foreach inst [$block getInsts] {
     incr offset $step
   }
 }
+
+# Port buffers stand at their pins, on the nearest free sites of the nearest row, so that the port nets stay
+# short and design repair buffers the long nets behind them. In route11 global placement drew the input
+# buffers of the AHB write data to the register file: input19 (ahb_hwdata[0]) stood 630 um south of its pin
+# on the north edge, its port net carried 0.32 pF with 35 antenna diodes, and the nets of ahb_hwdata[0] and
+# [4] gave 59 of the block's 182 slew misses at ss at sign-off.
+proc nearest_row_point {x y width} {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < 4 * $width} {
+      continue
+    }
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 2 * $width)}]
+    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $row_x [$box yMin]]
+    }
+  }
+  return [lrange $best 1 2]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    fix_at $inst {*}[nearest_row_point $pin_x $pin_y [[$inst getMaster] getWidth]]
+    incr port_buffers
+  }
+}
+utl::info FLW 86 "$port_buffers port buffers fixed at their pins"
