@@ -5,9 +5,6 @@
 # Variables that the procedures share are in the global namespace, since the flow's stage scripts are
 # sourced at the top level.
 
-# routes again after DRT-1231 (route_with_access_retries)
-set route_access_retries 3
-
 # each net's pins, by instance and pin name
 proc net_pins {net} {
   set pins {}
@@ -465,40 +462,6 @@ proc detours {touched} {
 # only near a violation. Without keep, every signal wire goes and the router routes the whole block from the
 # guides. With full set, a global route of the whole block replaces the end of the incremental one, and no
 # wire is kept. Each antenna round routes the diodes' nets again.
-# Detailed route of a routed database whose wires partly stand. The router can stop with DRT-1231 (a pin
-# without an access point) on a net that was not touched, whose standing wire reaches a pin beside a changed
-# cell: route12's repair stage stopped so on u_regs.doppler_first[6]_reg/RESET_B. The wires of every net of
-# that pin's cell are then removed and the route runs again, at most route_access_retries times.
-proc route_with_access_retries {arguments} {
-  global route_access_retries
-  set block [ord::get_db_block]
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$arguments} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {$attempt >= $route_access_retries || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-      error $message
-    }
-    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "$message: no cell $inst_name"
-    }
-    set cleared {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend cleared [$net getName]
-      }
-    }
-    utl::info FLW 88 "DRT-1231 at $pin_name: wires of [llength $cleared] nets of its cell removed ([join $cleared {, }]); route again"
-  }
-}
-
 proc reroute {name iterations antenna_rounds {keep 0} {full 0} {touched {}}} {
   global report_dir build_dir diode_cell antenna_margin groute_iterations lifted_wires
   set removed 0
@@ -540,7 +503,8 @@ proc reroute {name iterations antenna_rounds {keep 0} {full 0} {touched {}}} {
     utl::info FLW 49 "wires of [dict size $misread] nets removed, which the router would misread (DRT-1010)"
   }
   set arguments [list -droute_end_iter $iterations -output_drc $report_dir/${name}_drc.rpt -verbose 1]
-  route_with_access_retries $arguments
+  file delete -force $report_dir/${name}_drc.rpt
+  detailed_route {*}$arguments
   # A round of diodes after the route routes their nets again in the same session. The router keeps the
   # nets that it read with wires, and routes the others anew: the changed nets of the repair and the diodes'
   # nets. The route is saved ahead of it, since a router that stops loses the session's work.
@@ -549,9 +513,18 @@ proc reroute {name iterations antenna_rounds {keep 0} {full 0} {touched {}}} {
       write_db $build_dir/${name}_routed.odb
     }
     repair_antennas $diode_cell -ratio_margin $antenna_margin -allow_congestion
-    route_with_access_retries $arguments
+    detailed_route {*}$arguments
   }
   check_antennas -report_file $report_dir/${name}_antennas.txt
+  set left 0
+  if {[file exists $report_dir/${name}_drc.rpt]} {
+    set channel [open $report_dir/${name}_drc.rpt]
+    set left [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+  }
+  if {$left} {
+    utl::warn FLW 88 "$name: the detailed route left $left violations ($report_dir/${name}_drc.rpt)"
+  }
 }
 
 # Repair leaves some hold endpoints (RSZ-0064). Each of them gets a chain of the buffer at its pin, one more

@@ -33,3 +33,10 @@ set route_repair_chain_excess 300
 set route_repair_box_ratio 3
 set route_repair_box_excess 300
 set route_repair_box_margin 10
+
+# The repair and timing stages route the whole block again from the guides, with no wire kept
+# (flow/eco_lib.tcl, reroute). With the untouched nets' wires kept, route12's repair stage stopped 35% into
+# its detailed route with DRT-1231 (u_regs.doppler_first[6]_reg/RESET_B has no access point), a net that the
+# repair had not touched; a second detailed route in the same session, with that cell's wires removed, stood
+# at 1,738 violations through 64 iterations. The whole route took 10 minutes in route11's detailed-route stage.
+set route_repair_keep_wires 0
