@@ -117,7 +117,8 @@ $(B)/9_eco.odb: $(B)/keys/route_eco
 # one session routes its nets from scratch. Up to route10 they were left out: the incremental global route on
 # the routed database counted the standing wires as blockages and sent the diodes' nets round the block's
 # edges (route8, runs/route8.rst). route11's layout uses 13% of the tracks, and two rounds took its antennas
-# from 97 nets to 7 and 3 (runs/route11.rst). ANTENNA_ROUNDS=0 checks only.
+# from 97 nets to 7 and 3 in a trial and from 91 to 5 and 2 in its final build, leaving two at sign-off
+# (runs/route11.rst), so three rounds run. ANTENNA_ROUNDS=0 checks only.
 $(B)/9_antenna.odb: $(B)/keys/antenna
 	@mkdir -p $(B)/logs
 	@from=9_eco; round=1; rounds=$(ANTENNA_ROUNDS); \
