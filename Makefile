@@ -11,7 +11,8 @@ ANTENNA_ROUNDS ?= 3
 
 B := $(BUILD_DIR)
 KEY := $(FLOW_DIR)/stage_key.sh
-OPENROAD := openroad -no_init -exit
+# each session through flow/openroad_stage.sh, which runs it again after DRT-1231
+OPENROAD := $(FLOW_DIR)/openroad_stage.sh
 COMMON := $(FLOW_DIR)/common.tcl $(BLOCK_DIR)/setup.tcl
 SDC := $(wildcard constraints/*.sdc)
 
@@ -59,14 +60,14 @@ $(B)/keys/groute: $(B)/7_hold.odb FORCE
 $(B)/keys/droute: $(B)/8_groute.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(FLOW_DIR)/droute.tcl
 $(B)/keys/shift: $(B)/9_droute.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/buffer_chains.tcl $(FLOW_DIR)/guide_boxes.tcl $(BLOCK_DIR)/route_repair.tcl
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/openroad_stage.sh $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/buffer_chains.tcl $(FLOW_DIR)/guide_boxes.tcl $(BLOCK_DIR)/route_repair.tcl
 $(B)/keys/route_repair: $(B)/9_shift.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/buffer_chains.tcl $(FLOW_DIR)/guide_boxes.tcl $(BLOCK_DIR)/route_repair.tcl
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/openroad_stage.sh $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/buffer_chains.tcl $(FLOW_DIR)/guide_boxes.tcl $(BLOCK_DIR)/route_repair.tcl
 $(B)/keys/route_eco: $(B)/9_repair.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/guide_boxes.tcl $(BLOCK_DIR)/route_repair.tcl $(BLOCK_DIR)/route_eco.tcl \
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/openroad_stage.sh $(FLOW_DIR)/guide_boxes.tcl $(BLOCK_DIR)/route_repair.tcl $(BLOCK_DIR)/route_eco.tcl \
 	  $(foreach rc,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre)
 $(B)/keys/antenna: $(B)/9_eco.odb FORCE
-	@STAGE_SETTINGS="ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)" $(KEY) $@ $< $(COMMON) $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/eco_lib.tcl
+	@STAGE_SETTINGS="ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)" $(KEY) $@ $< $(COMMON) $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/openroad_stage.sh
 $(B)/keys/final: $(B)/9_antenna.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/final.tcl
 

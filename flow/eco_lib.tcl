@@ -462,6 +462,36 @@ proc detours {touched} {
 # only near a violation. Without keep, every signal wire goes and the router routes the whole block from the
 # guides. With full set, a global route of the whole block replaces the end of the incremental one, and no
 # wire is kept. Each antenna round routes the diodes' nets again.
+# Wires of every net of the cells whose pins an earlier run of this session found without access point
+# (DRT-1231, flow/openroad_stage.sh), removed ahead of the detailed route, so that the router routes them anew.
+proc clear_access_pins {} {
+  if {![info exists ::env(ACCESS_PINS)] || ![file exists $::env(ACCESS_PINS)]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set channel [open $::env(ACCESS_PINS)]
+  set pin_names [split [string trim [read $channel]] \n]
+  close $channel
+  foreach pin_name $pin_names {
+    if {$pin_name eq "" || ![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 94 "no cell $inst_name for the pin $pin_name without access point"
+    }
+    set cleared {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared [$net getName]
+      }
+    }
+    utl::info FLW 93 "$pin_name had no access point in an earlier run: wires of [llength $cleared] nets of its cell removed ([join $cleared {, }])"
+  }
+}
+
 proc reroute {name iterations antenna_rounds {keep 0} {full 0} {touched {}}} {
   global report_dir build_dir diode_cell antenna_margin groute_iterations lifted_wires
   set removed 0
@@ -502,6 +532,7 @@ proc reroute {name iterations antenna_rounds {keep 0} {full 0} {touched {}}} {
     }
     utl::info FLW 49 "wires of [dict size $misread] nets removed, which the router would misread (DRT-1010)"
   }
+  clear_access_pins
   set arguments [list -droute_end_iter $iterations -output_drc $report_dir/${name}_drc.rpt -verbose 1]
   file delete -force $report_dir/${name}_drc.rpt
   detailed_route {*}$arguments

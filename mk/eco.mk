@@ -45,7 +45,7 @@ ifneq ($(abspath $(B)),$(abspath $(ECO_DIR)))
 # diodes and repair on the estimate (flow/eco.tcl), shift-mode hold (flow/eco_hold.tcl) and the route of the
 # whole block (flow/eco_route.tcl), each in a session of its own
 $(ECO_DIR)/keys/eco: $(ECO_START) $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED) FORCE
-	@$(KEY) $@ $< $(ECO_START_SPEF) $(ECO_SYNTH) $(COMMON) $(SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl \
+	@$(KEY) $@ $< $(ECO_START_SPEF) $(ECO_SYNTH) $(COMMON) $(SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/openroad_stage.sh $(FLOW_DIR)/eco_kit.tcl \
 	  $(FLOW_DIR)/antenna_diodes.tcl $(FLOW_DIR)/long_nets.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/repair.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
 
 $(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/keys/eco
@@ -59,7 +59,7 @@ $(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/keys/eco
 	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/eco_placed.log || true
 
 $(ECO_DIR)/keys/eco_hold: $(ECO_DIR)/eco_placed.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl $(BLOCK_DIR)/eco.tcl \
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/openroad_stage.sh $(FLOW_DIR)/eco_kit.tcl $(BLOCK_DIR)/eco.tcl \
 	  $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
 $(ECO_DIR)/eco_held.odb: $(ECO_DIR)/keys/eco_hold
 	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_hold.tcl > $(ECO_DIR)/logs/eco_held.log 2>&1 \
@@ -67,7 +67,7 @@ $(ECO_DIR)/eco_held.odb: $(ECO_DIR)/keys/eco_hold
 	@grep -e FLW-0002 -e FLW-0006 -e FLW-004 $(ECO_DIR)/logs/eco_held.log || true
 
 $(ECO_DIR)/keys/eco_route: $(ECO_DIR)/eco_held.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_lib.tcl $(BLOCK_DIR)/eco.tcl
+	@$(KEY) $@ $< $(COMMON) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/openroad_stage.sh $(BLOCK_DIR)/eco.tcl
 $(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/keys/eco_route
 	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_route.tcl > $(ECO_DIR)/logs/eco_routed.log 2>&1 \
 		|| (tail -20 $(ECO_DIR)/logs/eco_routed.log; exit 1)
@@ -75,10 +75,10 @@ $(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/keys/eco_route
 
 # repair on the routed wires, shift mode and then function mode (flow/eco_repair.tcl)
 $(ECO_DIR)/keys/eco_shift: $(ECO_DIR)/eco_routed.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl $(BLOCK_DIR)/eco.tcl \
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/openroad_stage.sh $(FLOW_DIR)/eco_kit.tcl $(BLOCK_DIR)/eco.tcl \
 	  $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
 $(ECO_DIR)/keys/eco_repair: $(ECO_DIR)/eco_shift.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl $(BLOCK_DIR)/eco.tcl \
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/openroad_stage.sh $(FLOW_DIR)/eco_kit.tcl $(BLOCK_DIR)/eco.tcl \
 	  $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
 $(ECO_DIR)/eco_shift.odb: $(ECO_DIR)/keys/eco_shift
 	BUILD_DIR=$(ECO_DIR) MODE=shift $(OPENROAD) $(FLOW_DIR)/eco_repair.tcl > $(ECO_DIR)/logs/eco_shift.log 2>&1 \
@@ -93,7 +93,7 @@ $(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/keys/eco_repair
 # ECO, so that the timing ECO repairs with the diodes and their routes in place: after the timing ECO, route11's
 # rounds took setup from +0.185 to -0.004 ns on the flow's corrected extraction (-0.053 ns at sign-off)
 $(ECO_DIR)/keys/eco_antenna: $(ECO_DIR)/eco_repair.odb FORCE
-	@STAGE_SETTINGS="ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)" $(KEY) $@ $< $(COMMON) $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/eco_lib.tcl
+	@STAGE_SETTINGS="ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)" $(KEY) $@ $< $(COMMON) $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/openroad_stage.sh
 $(ECO_DIR)/eco_antenna.odb: $(ECO_DIR)/keys/eco_antenna
 	@from=eco_repair; round=1; rounds=$(ECO_ANTENNA_ROUNDS); \
 	while :; do \
@@ -109,7 +109,7 @@ $(ECO_DIR)/eco_antenna.odb: $(ECO_DIR)/keys/eco_antenna
 # the timing ECO on the routed wires, extracted with the corrected maximum and minimum rules as sign-off's ss
 # and ff corners of this level do (flow/eco_timing.tcl)
 $(ECO_DIR)/keys/eco_timing: $(ECO_DIR)/eco_antenna.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/guide_boxes.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_kit.tcl \
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/guide_boxes.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/openroad_stage.sh $(FLOW_DIR)/eco_kit.tcl \
 	  $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco_timing.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
 $(ECO_DIR)/eco_timing.odb: $(ECO_DIR)/keys/eco_timing
 	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl > $(ECO_DIR)/logs/eco_timing.log 2>&1 \
@@ -118,7 +118,7 @@ $(ECO_DIR)/eco_timing.odb: $(ECO_DIR)/keys/eco_timing
 
 # the final session
 $(ECO_DIR)/keys/eco_final: $(ECO_DIR)/eco_timing.odb FORCE
-	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_final.tcl $(BLOCK_DIR)/eco.tcl $(ECO_CORRECTED)
+	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/openroad_stage.sh $(FLOW_DIR)/eco_final.tcl $(BLOCK_DIR)/eco.tcl $(ECO_CORRECTED)
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/keys/eco_final
 	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_final.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 \
 		|| (tail -20 $(ECO_DIR)/logs/6_final.log; exit 1)

@@ -2,6 +2,9 @@
 # the kit's maximum and minimum rules: setup and hold margins (ns) at the flow's slow and fast corners.
 set route_eco_setup_margin 0.1
 set route_eco_hold_margin 0.1
-# Margins (%) of the design repair on those wires, ahead of the timing repair.
-set route_eco_slew_margin 10
-set route_eco_cap_margin 10
+# Margins (%) of the design repair on those wires, ahead of the timing repair. The stage routes the whole
+# block again, and the antenna rounds after it add diodes and reroute their nets: with 10%, route12's first
+# build had 27 pins over the slew limit at ss at sign-off, up to 1.644 ns against 1.5, and 4 over
+# capacitance, on nets that the rounds had given diodes or that the stage's route had moved.
+set route_eco_slew_margin 20
+set route_eco_cap_margin 20
