@@ -1,10 +1,10 @@
 # YAMBA-ACQ
 
-YAMBA-ACQ is the dual-band L1/L5 GNSS acquisition engine of an industrial receiver: one flat block, `yamba_acq`, on sky130hd at 81.84 MHz, with two 1,024-point FFT correlators, nine SRAM macros and an AHB-Lite register file. It records a 1 ms L1 snapshot, searches it for one satellite at a time over up to eight Doppler bins, and confirms each detection with a 0.1 ms L5 window searched at ten times the code resolution. It is built at `FFT_WIDTH` 14, which gives 36,821 cells by the flow's synthesis count and 36,812 by sign-off's size check (RTL of commit 52eb590).
+YAMBA-ACQ is the dual-band L1/L5 GNSS acquisition engine of an industrial receiver: one flat block, `yamba_acq`, on sky130hd at 81.84 MHz, with two 1,024-point FFT correlators, nine SRAM macros and an AHB-Lite register file. It records a 1 ms L1 snapshot, searches it for one satellite at a time over up to eight Doppler bins, and confirms each detection with a 0.1 ms L5 window searched at ten times the code resolution. It is built at `FFT_WIDTH` 14, which gives 36,906 cells by the flow's synthesis count and 36,897 by sign-off's size check (RTL of commit 6474db8).
 
 ![routed block with fill, run route11](runs/yamba_acq_routed.png)
 
-**Status: not signed off; release 1.0 (commit 18cc9e9) stands, and main carries route11.** Neither level reaches SIGNOFF PASS. The RTL was frozen at commit dc53b58 and changed once after freeze, at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables. The idle power breakdown of the first layout (runs/idle_power_route5.rst) is its reason, and the design review row O4 its record. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5, runs/route6.rst to runs/route10.rst). Release 1.0 was made on route10 (runs/release_1.0.rst). route11 (runs/route11.rst) found why route10's wires were long: the scan stitch ordered every chain by x over the whole die, so the chains ran 1,778 mm from flop to flop; stitched by bands of rows they run 132 mm, the global route needs 3.43 m of wire in place of 6.48 m and overflows nowhere, and the detailed route converges in 10 minutes. route11 also aims the port-register clocks at the clock's mean arrival, runs two antenna rounds after the repair on both levels, and puts the ECO's antenna rounds ahead of its timing stage. Its run, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14` from a clean clone of commit e861204 with the kept build folder (18:39:38 to 19:44:19 UTC; runs/route11.rst), gives for `yamba_acq` SIGNOFF OPEN with 27 checks passing, and for `yamba_acq_eco` SIGNOFF OPEN with 28 checks passing, frozen among them; in both, setup, hold, recovery and removal pass at every corner in both modes, and the clock check passes (port-register skew and clock-pin slew), with routing, DRC, LVS, IR, power, crossings, equivalence, gate-level runs, mutants and the bench. Antenna (2 and 4 nets) and electrical (slew and capacitance) stay open, each with its row in signoff/pending and the open items below; of the own scripts, the clock tree (insertion and skew) and idle power (15.4% and 15.1% of full load against 15%) fail on both.
+**Status: not signed off; release 1.0 (commit 18cc9e9) stands, and main carries route12's flow.** Neither level reaches SIGNOFF PASS. The RTL was frozen at commit dc53b58 and changed twice after freeze: at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables, with the idle power breakdown of the first layout (runs/idle_power_route5.rst) as its reason; and at commit 6474db8, where the scheduler's request fields load only with a request, with route11's breakdown (runs/idle_power_route11.rst: 0.57 mW of 3.643 mW at idle) as its reason. Design review row O4 records both. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5, runs/route6.rst to runs/route10.rst). Release 1.0 was made on route10 (runs/release_1.0.rst). route11 (runs/route11.rst) found why route10's wires were long: the scan stitch ordered every chain by x over the whole die, so the chains ran 1,778 mm from flop to flop; stitched by bands of rows they run 132 mm, the global route needs 3.43 m of wire in place of 6.48 m and overflows nowhere, and the detailed route converges in 10 minutes. route11 also aims the port-register clocks at the clock's mean arrival, runs two antenna rounds after the repair on both levels, and puts the ECO's antenna rounds ahead of its timing stage. Its run, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14` from a clean clone of commit e861204 with the kept build folder (18:39:38 to 19:44:19 UTC; runs/route11.rst), gives for `yamba_acq` SIGNOFF OPEN with 27 checks passing, and for `yamba_acq_eco` SIGNOFF OPEN with 28 checks passing, frozen among them; in both, setup, hold, recovery and removal pass at every corner in both modes, and the clock check passes (port-register skew and clock-pin slew), with routing, DRC, LVS, IR, power, crossings, equivalence, gate-level runs, mutants and the bench. Antenna (2 and 4 nets) and electrical (slew and capacitance) stay open, each with its row in signoff/pending and the open items below; of the own scripts, the clock tree (insertion and skew) and idle power (15.4% and 15.1% of full load against 15%) fail on both. route12 (runs/route12.rst) frees the scan-enable and test-mode nets for every design repair in function mode, fixes the port buffers at their pins through global placement, routes the whole block again in the repair and timing stages (a route that kept the untouched wires stopped with DRT-1231, a pin without access point; flow/openroad_stage.sh now runs such a session again), and keeps 20% margins in the timing stage's design repair. A sign-off by hand of its block trial (`signoff run --only antenna,electrical,slack,clocks`, not recorded) passes electrical, slack and clocks, and leaves 2 antenna nets; route12's idle power and its ECO level were not measured in that trial.
 
 Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over the core, as the floorplan tool and sign-off count it. At 46% the RTL of commit 52eb590 (277,235 um2 of cells and 2,385,755 um2 of macros) gives a core of 2,846.94 by 2,034.56 um and a die of 2,867.18 by 2,056.32 um (5.896 mm2, aspect 1.394).
 
@@ -56,9 +56,9 @@ One mutant survives: a read-pointer synchronizer stage of the request queue with
 Each miss below lists its attempts; runs/route11.rst has the latest, and the earlier records the rest.
 
 - Clocks: the clk_core tree misses its insertion and skew targets (5.316 and 2.270 ns at ss on route11's routed wires extracted with the kit's maximum rules, `make clock_tree` in route11's run; route10: 6.512 and 3.031 ns); five tree structures were tried (runs/route6.rst to runs/route8.rst), and route11 changed only the wiring around the tree. The clock check of sign-off passes on both levels since route11: the repair stage's shift session aims the port registers at the clock's mean arrival, with clock-buffer chains ahead of early ones and tap buffers one level up the tree for late ones (flow/port_clocks.tcl); route10's chains aimed at the latest port register and missed by 1.192 ns at ss.
-- Electrical: the block has 182 pins over the slew limit and 2 over capacitance at ss, and 1 over capacitance at tt (route10: 5,626 and 181). 118 of the slew pins are the loads of one scan-enable tree net (`scan_en_buffered_tree_0_36`, 117 pins on one `buf_8`, 0.64 pF): scan_en is held constant in the function mode's sessions, where the design repair runs, and the shift session repairs only hold, so no session repairs the scan-enable tree on its routed wires. 59 are on the nets of the inputs `ahb_hwdata[0]` and `[4]` (the input buffer of `ahb_hwdata[0]` stands 630 um south of its pin). The capacitance misses are a read register of an L5 spectrum bank and the L1 surface SRAM's `dout1[23]`. Attempts: route8 and route9a (repair before the route), route9d's net-by-net repair (did not reach a routed block), route10's removal of detoured buffer chains, and route11's stitch by bands (5,626 to 284 pins) and design repair with 10% margins on the kit's maximum rules in the timing stage (284 to 182). The ECO level has 354 pins over slew and 14, 3 and 2 over capacitance at ss, tt and ff; they were not grouped by net.
-- Antenna: 2 nets on the block after two antenna rounds on the routed wires (91 to 5 to 2 nets; route10: 519), and 4 on the ECO level after its two rounds (257 to 31 to 4; route10-eco: 871). A third round with `repair_antennas -jumper_only` in a trial left the block's nets as they were. Attempts before route11: rounds in the routing session (route7, route8: stopped), in a session of their own at route8's congestion (2,909 router violations after 40 minutes, stopped), and diodes at the violating pins (route9c, route9d: stopped in the route).
-- Idle power: 15.4% of full load on route11 (3.643 of 23.644 mW in standard cells at tt, extracted; `make idle_power` in route11's run), over the 15% target; route10 read 11.7% (4.166 of 35.739 mW). The full-load figure fell by a third with the wire (route10's chains ran their scan hops on the functional nets of their flops), the idle figure by an eighth, so the ratio rose. The idle power of route11 has not been broken down by clock and unit as route5's was (runs/idle_power_route5.rst), so its largest parts are not known. The design review's 5.42 mW (row O4) was 15% of route5's full load; at route11's full load 15% is 3.547 mW, 0.096 mW under the idle figure.
+- Electrical: route12's block trial passes electrical at every corner in both modes (runs/route12.rst), and signoff/pending no longer has the block's row; the figures below are route11's. The block has 182 pins over the slew limit and 2 over capacitance at ss, and 1 over capacitance at tt (route10: 5,626 and 181). 118 of the slew pins are the loads of one scan-enable tree net (`scan_en_buffered_tree_0_36`, 117 pins on one `buf_8`, 0.64 pF): scan_en is held constant in the function mode's sessions, where the design repair runs, and the shift session repairs only hold, so no session repairs the scan-enable tree on its routed wires. 59 are on the nets of the inputs `ahb_hwdata[0]` and `[4]` (the input buffer of `ahb_hwdata[0]` stands 630 um south of its pin). The capacitance misses are a read register of an L5 spectrum bank and the L1 surface SRAM's `dout1[23]`. Attempts: route8 and route9a (repair before the route), route9d's net-by-net repair (did not reach a routed block), route10's removal of detoured buffer chains, and route11's stitch by bands (5,626 to 284 pins) and design repair with 10% margins on the kit's maximum rules in the timing stage (284 to 182). The ECO level has 354 pins over slew and 14, 3 and 2 over capacitance at ss, tt and ff; they were not grouped by net.
+- Antenna: route12's block trial leaves 2 nets after three rounds (signoff/pending, runs/route12.rst): an L5 surface SRAM's `csb1` net, whose met3 ratio lies above what any diode area allows, and a met1 island with no diode. Route11: 2 nets on the block after two antenna rounds on the routed wires (91 to 5 to 2 nets; route10: 519), and 4 on the ECO level after its two rounds (257 to 31 to 4; route10-eco: 871). A third round with `repair_antennas -jumper_only` in a trial left the block's nets as they were. Attempts before route11: rounds in the routing session (route7, route8: stopped), in a session of their own at route8's congestion (2,909 router violations after 40 minutes, stopped), and diodes at the violating pins (route9c, route9d: stopped in the route).
+- Idle power: route12's RTL change (commit 6474db8) stops the scheduler's request fields, whose leaf gate drew 0.57 mW of route11's 3.643 mW at idle (runs/idle_power_route11.rst); its effect is not measured yet. 15.4% of full load on route11 (3.643 of 23.644 mW in standard cells at tt, extracted; `make idle_power` in route11's run), over the 15% target; route10 read 11.7% (4.166 of 35.739 mW). The full-load figure fell by a third with the wire (route10's chains ran their scan hops on the functional nets of their flops), the idle figure by an eighth, so the ratio rose. The design review's 5.42 mW (row O4) was 15% of route5's full load; at route11's full load 15% is 3.547 mW, 0.096 mW under the idle figure.
 - The late kit update's ECO level (runs/route11.rst) passes every check of sign-off but antenna and electrical; of its own targets, the clock tree's insertion and skew and the idle power miss, as the block's do. Its timing stage now follows its antenna rounds: run after them, the rounds had taken setup to -0.053 ns at ss on 2 endpoints (first build of route11-eco).
 - route11's run ran `make signoff` from a clean clone with the build folder kept between sessions, so it took every stage database as built (their stage keys matched) and ran the hand-off views, the sign-offs and the own scripts; `make signoff` from an empty build folder was not run. The databases were built stage by stage at the commits named in runs/route11.rst, in worktrees and build folders of their own, and moved into the build folder with their keys.
 - The locked limits give a planned size of 76,000 cells, twice the requirements' estimate. The locked file can't be mended here, so signoff/pending lists it and the project holds itself to 38,000.
