@@ -87,12 +87,12 @@ In shift mode the three clocks must come from one tester source. In function mod
 The minimum delay is zero on every port. The budgets of the sample, AHB and interrupt ports apply in function mode. Every budget is counted from the mean arrival of the clock at the registers of the block, not from the clock pin. The Liberty model gives the arcs from the clock pins with the insertion delay of the block included, and the chip times the interface from that model. The block bounds every path from a reset port at one period of the clock of its domain. ``scan_en`` and ``test_mode`` are static in function mode.
 
 Clock insertion. The mean clock arrival at the registers of each clock, from ``signoff run`` on
-route11 (flow of commit d6138c9, sign-off's extraction at each corner, function mode; shift mode reads the
-same figures) in route11's run at commit e861204. The port budgets count from these arrivals; the insertion
-delay over all sinks of clk_core is larger (5.316 ns at ss at its latest register, ``make clock_tree`` in the
-same run). The ECO keeps the clock tree; on route11-eco the means are 3.832, 2.145 and 1.425 ns on clk_core,
-3.578, 1.991 and 1.313 ns on clk_smp and 3.187, 1.755 and 1.162 ns on clk_ahb at ss, tt and ff (corrected
-extraction).
+route12 (sign-off's extraction at each corner, function mode; shift mode reads the same figures) in
+route12's run, ``make signoff`` from an empty build folder at commit 7cc1e57. The port budgets count from
+these arrivals; the insertion delay over all sinks of clk_core is larger (5.474 ns at ss at its latest
+register, ``make clock_tree`` in the same run). The ECO keeps the clock tree; on route12-eco the means are
+4.116, 2.309 and 1.529 ns on clk_core, 3.062, 1.687 and 1.121 ns on clk_smp and 2.744, 1.496 and 0.991 ns on
+clk_ahb at ss, tt and ff (corrected extraction).
 
 .. list-table::
    :header-rows: 1
@@ -103,20 +103,22 @@ extraction).
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
    * - ``clk_core``
-     - 3.693 ns
-     - 2.065 ns
-     - 1.375 ns
+     - 3.949 ns
+     - 2.215 ns
+     - 1.470 ns
    * - ``clk_smp``
-     - 3.453 ns
-     - 1.918 ns
-     - 1.268 ns
+     - 2.996 ns
+     - 1.648 ns
+     - 1.096 ns
    * - ``clk_ahb``
-     - 3.116 ns
-     - 1.714 ns
-     - 1.136 ns
+     - 2.702 ns
+     - 1.473 ns
+     - 0.977 ns
 
-The port registers of every clock arrive within sign-off's bound of this mean at every corner (clk_core:
-0.347 ns off it at ss, 0.183 at tt and 0.106 at ff, against 0.5 ns; on the ECO level 0.396 ns at ss).
+On the block the port registers of every clock arrive within sign-off's bound of this mean at every corner
+(clk_core: 0.435 ns off it at ss, 0.213 at tt and 0.141 at ff, against 0.5 ns; clk_ahb 0.584 ns at ss against
+0.6 ns). On the ECO level clk_ahb's ``u_regs.state[1]_reg`` lies 0.637 ns after its mean at ss, over the bound
+(signoff/pending); clk_core's port registers lie within 0.455 ns.
 
 Resets
 ------

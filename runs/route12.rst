@@ -89,3 +89,64 @@ electrical pass at every corner in both modes (no pin over slew, capacitance or 
   side-area rule for met3 allows at most 11,600 with any diode area, so only a shorter met3 wire at the pin
   (a buffer beside the pin, or a hop to met4) mends it; neither was tried.
 - ``net797`` on met1 at ``_38329_/A`` (769 against 400), with no diode on the pin's met1 island.
+
+Sign-off of both levels from an empty build folder
+--------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` in a clean clone of commit 7cc1e57 (``git clone`` of the
+main checkout, no local change) whose ``build`` was a link to a new, empty folder; from 22:54:08 UTC on
+2026-12-26. Every stage of both levels ran, from synthesis to GDS, the late kit update's ECO, the hand-off
+views of both levels, ``signoff run`` on both levels with ``--record``, and every own script on both levels'
+final files. While the flow ran, the clone was brought by ``git pull`` to commit 1fd5212, whose changes from
+7cc1e57 are signoff/pending, README.md and this record only (no input of any stage): the block's pending
+rows before its sign-off started, the ECO level's before its sign-off started. The block's stage logs give the same
+slack, hold and antenna-count lines (``FLW-0002``, ``FLW-0006``, ``FLW-0051``, ``FLW-0053``) in every stage as the
+trial builds of route12 that ended at commit 7cc1e57, and its antenna rounds ran the first
+round again once for DRT-1231 at ``u_regs.doppler_first[6]_reg/RESET_B`` (``FLW-0095``, ``FLW-0093``).
+
+``yamba_acq`` (route12): SIGNOFF OPEN, 28 checks passing; open: antenna (2 nets, ``net680`` and ``net797`` as
+above). Setup +0.153 ns at ss (``u_corr_l5.u_nco.products_odd_1[16]_reg`` to
+``u_corr_l5.u_fft.bank1_write_im[13]_reg/D``), hold +0.093 ns at ff (``u_regs.u_res_fifo.entry[0][16]_reg`` to
+``entry[1][16]_reg/SCD``; route11: +0.007 ns), recovery and removal pass, and shift mode passes. Electrical
+passes at every corner in both modes (worst slew 1.391 ns at the L5 spectrum bank 0 SRAM's ``addr0[6]`` at ss;
+route11: 182 pins over). Clocks pass: port-register skew on clk_core 0.435 ns at ss (mean 3.949 ns), clk_smp
+0.650 ns and clk_ahb 0.584 ns (against 0.732 and 0.600), the slowest clock pin 122.1 ps at tt. Cell area
+359,302 um2, wire 2.801 m, power 76.4 mW, IR drop 0.06%. Own scripts: four-state, scan shift, utilization
+(46.0%: 276,394 um2 of cells and 2,385,755 um2 of macros over a core of 2,846.48 by 2,031.84 um) and idle power
+pass; idle power 13.4% (3.162 of 23.526 mW in standard cells at tt on the hand-off SPEF; route11: 15.4%); the
+clock tree fails (clk_core insertion 5.474 ns at ``u_corr_l1.u_doppler_step.bits[2]_reg`` and skew 2.361 ns at
+ss; route11: 5.316 and 2.270 ns).
+
+``yamba_acq_eco`` (route12-eco, ``make eco`` on route12 in the same run): the kit's banned list as before (14
+delay buffers, 4 XOR and XNOR cells of drive 1); the swap replaced 879 delay buffers by ``buf_1`` and 1,325 XOR
+and 381 XNOR gates of drive 1 by drive 2; the corrected extraction took setup from +0.184 to -0.549 ns, and
+the repair on the estimate took it to +0.067 ns (291 cells added, 2,596 resized, 1,157 moved). The three
+antenna rounds took 241 nets to 23, 4 and 3; the timing stage's first round read setup -0.480 ns, repaired
+62 slew misses and setup to +0.215 ns, and its second round's extraction read +0.221 ns, where it stopped;
+the final session read setup +0.322 ns and hold +0.078 ns on the corrected extraction. No banned instance is
+left among 418,837 (``make eco-banned-count``).
+
+Its sign-off: SIGNOFF FAIL, 27 checks passing, frozen among them (ports, logic, clock tree, pins, outline
+unchanged); failed: clocks; open: antenna (8 nets), electrical (2 slew pins). The clock check fails on
+clk_ahb's port-register skew at ss, 0.637 ns against 0.600 (``u_regs.state[1]_reg`` at 3.381 ns against a mean
+of 2.744 ns): the ECO keeps the block's clock tree, on which that register read 0.584 ns at ss, and the
+corrected extraction's 10% more capacitance on met1 to met4 moves it past the bound. No pending row named the
+miss when the run started, so the verdict is FAIL and not OPEN; signoff/pending now has one. Setup +0.221 ns
+at ss, hold +0.013 ns at ff in shift mode (``u_regs.u_req_fifo.entry[1][5]_reg`` to ``u_sched.req_prn[5]_reg/D``),
++0.095 ns in function mode. Electrical: 2 pins over the slew limit at ss in both modes
+(``scan_en_buffered_tree_1_10_buffer/A`` and a diode on its net, 1.821 ns), capacitance and fanout pass at every
+corner (route11-eco: 354 slew pins). Antenna: 8 nets, 3 after the rounds and the rest from the timing stage's
+routes, which follow them (signoff/pending). Cell area 377,752 um2, wire 2.818 m, power 77.3 mW.
+Own scripts on the ECO level: four-state, scan shift and utilization pass; idle power passes at 13.3% (3.294
+of 24.828 mW at tt on the corrected extraction; route11-eco: 15.1%); the clock tree fails (clk_core
+insertion 5.729 ns and skew 2.461 ns at ss).
+
+The run ended at 01:46:12 UTC on 2026-12-27. ``make signoff`` exited with status 2, since neither level gives
+SIGNOFF PASS and the clock-tree script fails on both. runs/signoff.csv holds the run's recorded figures.
+
+Pictures
+--------
+
+``runs/yamba_acq_routed.png`` is route12's routed block with fill, made by ``flow/picture.py`` from the run's
+``6_final.def``; ``runs/yamba_acq_groute.png`` is the same script's picture of the run's legal placement with the
+congestion report of its ``8_groute``, which marks no gcell, since none overflows.

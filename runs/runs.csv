@@ -55,3 +55,9 @@ route11-eco,d6138c9,signoff run (ss; not recorded; 2 endpoints miss setup),-0.05
 route11-eco,c2c1c8c,antenna rounds before the timing stage; final extraction with the corrected deck,0.191,0.000,0.065,0,0,
 route11-eco,e861204,route11 run: signoff run (ss; recorded; SIGNOFF OPEN 28 pass),0.116,,0.077,0,0,370348
 route11,e861204,route11 run: signoff run (recorded; SIGNOFF OPEN 27 pass; hold at ff),0.095,,0.007,0,0,350574
+route12,faf8dc7,port buffers fixed at their pins; scan-enable nets free in function-mode repair; global route after repair (no overflow),0.005,0.000,-0.017,0,,
+route12,faf8dc7,repair stage with the untouched wires kept (stopped: DRT-1231 at u_regs.doppler_first[6]_reg/RESET_B),0.296,0.000,0.100,0,,
+route12,0641726,repair and timing stages route the whole block; three antenna rounds (112 to 14 to 2 to 2); final extraction,0.196,0.000,0.070,0,0,
+route12,0641726,signoff run (not recorded; 27 slew and 4 capacitance pins at ss; antenna 2 nets),0.202,,0.091,0,0,358008
+route12,7cc1e57,timing stage with 20% design-repair margins; antenna rounds 122 to 13 to 4 to 2; final extraction,0.184,0.000,0.061,0,0,
+route12,7cc1e57,make signoff from an empty build folder: signoff run (recorded; SIGNOFF OPEN 28 pass; electrical passes; antenna 2 nets),0.153,,0.093,0,0,359302

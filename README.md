@@ -2,65 +2,65 @@
 
 YAMBA-ACQ is the dual-band L1/L5 GNSS acquisition engine of an industrial receiver: one flat block, `yamba_acq`, on sky130hd at 81.84 MHz, with two 1,024-point FFT correlators, nine SRAM macros and an AHB-Lite register file. It records a 1 ms L1 snapshot, searches it for one satellite at a time over up to eight Doppler bins, and confirms each detection with a 0.1 ms L5 window searched at ten times the code resolution. It is built at `FFT_WIDTH` 14, which gives 36,906 cells by the flow's synthesis count and 36,897 by sign-off's size check (RTL of commit 6474db8).
 
-![routed block with fill, run route11](runs/yamba_acq_routed.png)
+![routed block with fill, run route12](runs/yamba_acq_routed.png)
 
-**Status: not signed off; release 1.0 (commit 18cc9e9) stands, and main carries route12's flow.** Neither level reaches SIGNOFF PASS. The RTL was frozen at commit dc53b58 and changed twice after freeze: at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables, with the idle power breakdown of the first layout (runs/idle_power_route5.rst) as its reason; and at commit 6474db8, where the scheduler's request fields load only with a request, with route11's breakdown (runs/idle_power_route11.rst: 0.57 mW of 3.643 mW at idle) as its reason. Design review row O4 records both. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5, runs/route6.rst to runs/route10.rst). Release 1.0 was made on route10 (runs/release_1.0.rst). route11 (runs/route11.rst) found why route10's wires were long: the scan stitch ordered every chain by x over the whole die, so the chains ran 1,778 mm from flop to flop; stitched by bands of rows they run 132 mm, the global route needs 3.43 m of wire in place of 6.48 m and overflows nowhere, and the detailed route converges in 10 minutes. route11 also aims the port-register clocks at the clock's mean arrival, runs two antenna rounds after the repair on both levels, and puts the ECO's antenna rounds ahead of its timing stage. Its run, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14` from a clean clone of commit e861204 with the kept build folder (18:39:38 to 19:44:19 UTC; runs/route11.rst), gives for `yamba_acq` SIGNOFF OPEN with 27 checks passing, and for `yamba_acq_eco` SIGNOFF OPEN with 28 checks passing, frozen among them; in both, setup, hold, recovery and removal pass at every corner in both modes, and the clock check passes (port-register skew and clock-pin slew), with routing, DRC, LVS, IR, power, crossings, equivalence, gate-level runs, mutants and the bench. Antenna (2 and 4 nets) and electrical (slew and capacitance) stay open, each with its row in signoff/pending and the open items below; of the own scripts, the clock tree (insertion and skew) and idle power (15.4% and 15.1% of full load against 15%) fail on both. route12 (runs/route12.rst) frees the scan-enable and test-mode nets for every design repair in function mode, fixes the port buffers at their pins through global placement, routes the whole block again in the repair and timing stages (a route that kept the untouched wires stopped with DRT-1231, a pin without access point; flow/openroad_stage.sh now runs such a session again), and keeps 20% margins in the timing stage's design repair. A sign-off by hand of its block trial (`signoff run --only antenna,electrical,slack,clocks`, not recorded) passes electrical, slack and clocks, and leaves 2 antenna nets; route12's idle power and its ECO level were not measured in that trial.
+**Status: not signed off; release 1.0 (commit 18cc9e9) stands, and main carries route12.** Neither level reaches SIGNOFF PASS. The RTL was frozen at commit dc53b58 and changed twice after freeze: at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables, with the idle power breakdown of the first layout (runs/idle_power_route5.rst) as its reason; and at commit 6474db8, where the scheduler's request fields load only with a request, with route11's breakdown (runs/idle_power_route11.rst: their leaf gate drew 0.57 mW of 3.643 mW at idle) as its reason. Design review row O4 records both. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5, runs/route6.rst to runs/route10.rst). Release 1.0 was made on route10 (runs/release_1.0.rst). route11 (runs/route11.rst) stitched the scan chains by bands of rows (132 mm of chain wire in place of 1,778 mm) and aimed the port-register clocks at the clock's mean arrival. route12 (runs/route12.rst) frees the scan-enable and test-mode nets for every design repair in function mode, fixes the port buffers at their pins through global placement, routes the whole block again in the repair and timing stages, runs a session again when its route stops with DRT-1231 (flow/openroad_stage.sh), and keeps 20% margins in the timing stage's design repair. Its run, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14` from a clean clone of commit 7cc1e57 with an empty build folder (22:54:08 UTC on 2026-12-26 to 01:46:12 UTC; runs/route12.rst), built both levels from synthesis to GDS and gives for `yamba_acq` SIGNOFF OPEN with 28 checks passing and only antenna open (2 nets), and for `yamba_acq_eco` SIGNOFF FAIL with 27 checks passing, frozen among them: its clock check fails on one clk_ahb port register at ss (0.637 ns against 0.6; no pending row named it when the run started, and signoff/pending now does), and antenna (8 nets) and electrical (2 slew pins) are open. In both, setup, hold, recovery and removal pass at every corner in both modes, with routing, DRC, LVS, IR, power, crossings, equivalence, gate-level runs, mutants and the bench; the block's clock check passes. Of the own scripts, the clock tree (insertion and skew) fails on both levels; idle power passes on both (13.4% and 13.3% of full load; route11: 15.4% and 15.1%), as do four-state, scan shift and utilization.
 
-Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over the core, as the floorplan tool and sign-off count it. At 46% the RTL of commit 52eb590 (277,235 um2 of cells and 2,385,755 um2 of macros) gives a core of 2,846.94 by 2,034.56 um and a die of 2,867.18 by 2,056.32 um (5.896 mm2, aspect 1.394).
+Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over the core, as the floorplan tool and sign-off count it. At 46% the RTL of commit 6474db8 (276,394 um2 of cells and 2,385,755 um2 of macros, `make utilization` in route12's run) gives a core of 2,846.48 by 2,031.84 um and a die of 2,866.72 by 2,053.60 um (5.887 mm2, aspect 1.396).
 
 ## Targets
 
-Figures come from route11's run, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14` at commit e861204 from a clean clone with the kept build folder (runs/route11.rst; sign-off figures in runs/signoff.csv), unless a row names another run: `signoff run` on each level, and the own scripts (`make own-checks`, `make eco-own-checks`) on each level's final files and hand-off SPEF, which is extracted with the rules that sign-off takes at each corner. The block's layout is route11 (flow of commit d6138c9) and the ECO level's route11-eco (flow of commit c2c1c8c). Release 1.0's figures (route10) are in runs/release_1.0.rst. Every path through an SRAM rests on its typical-only model, so those slacks are estimates.
+Figures come from route12's run, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14` from a clean clone of commit 7cc1e57 with an empty build folder (runs/route12.rst; sign-off figures in runs/signoff.csv), unless a row names another run: `signoff run` on each level, and the own scripts (`make own-checks`, `make eco-own-checks`) on each level's final files and hand-off SPEF, which is extracted with the rules that sign-off takes at each corner. The block's layout is route12 and the ECO level's route12-eco, both built in that run. Release 1.0's figures (route10) are in runs/release_1.0.rst, route11's in runs/route11.rst. Every path through an SRAM rests on its typical-only model, so those slacks are estimates.
 
-| Target | Limit | yamba_acq, route11 | yamba_acq_eco, route11-eco |
+| Target | Limit | yamba_acq, route12 | yamba_acq_eco, route12-eco |
 |---|---|---|---|
 | Starting utilization | 46% of cells and macros over the core | 46.0%, `make utilization` | 46.0% (the block's netlist) |
-| Die area and aspect | 5.76 to 6.00 mm2, 1.35 to 1.45 | 5.896 mm2, 1.394 (signoff goals) | same outline (frozen passes) |
-| Global route | no overflow | no overflow in the first route (13.5% of the tracks) nor after the repair and the antenna rounds on the guides (stage logs) | no overflow in the ECO's route of the whole block (stage log) |
+| Die area and aspect | 5.76 to 6.00 mm2, 1.35 to 1.45 | 5.887 mm2, 1.396 (signoff goals) | same outline (frozen passes) |
+| Global route | no overflow | no overflow in the first route nor after the repair and the antenna rounds on the guides (stage logs) | no overflow in the ECO's route of the whole block (stage log) |
 | Detailed route, DRC, LVS | clean | 0 router violations; routing, drc and lvs pass | 0 router violations; routing, drc and lvs pass |
-| Core clock period at ss, with OCV and uncertainty | 12.218 ns | pass (worst setup +0.095 ns) | pass (worst setup +0.116 ns) |
-| Hold, recovery and removal, both modes, ss, tt and ff | 0 ns | pass (worst hold +0.007 ns at ff) | pass (worst hold +0.077 ns) |
+| Core clock period at ss, with OCV and uncertainty | 12.218 ns | pass (worst setup +0.153 ns) | pass (worst setup +0.221 ns) |
+| Hold, recovery and removal, both modes, ss, tt and ff | 0 ns | pass (worst hold +0.093 ns at ff) | pass (worst hold +0.013 ns at ff, shift mode) |
 | Port budgets, uncertainties, derates in the SDC | locked limits | pass (sdc, constrained, exceptions) | pass |
 | Crossings | listed schemes | pass | pass |
-| clk_core insertion delay | 3.5 ns | 5.316 ns at ss (missed), `make clock_tree` | 5.569 ns at ss (missed; the block's tree, kept) |
-| clk_core skew, SRAM clock pins included | 0.6 ns | 2.270 ns at ss (missed), `make clock_tree` | 2.395 ns at ss (missed) |
-| Clock-pin slew at tt | 150 ps | pass (111.8 ps, worst of 4,510 pins) | pass (119.5 ps, worst of 4,510 pins) |
-| Port-register skew | 3% of the period or 500 ps | pass on every clock at every corner (clk_core 0.347 ns at ss) | pass on every clock at every corner (clk_core 0.396 ns at ss) |
-| Slew and capacitance | Liberty and SDC limits | 182 pins over slew and 2 over capacitance at ss, 1 over capacitance at tt (missed) | 354 pins over slew and 14 over capacitance at ss, 3 and 2 over capacitance at tt and ff (missed) |
-| Antenna | clean | 2 nets (missed) | 4 nets (missed) |
-| Banned cells of the late kit update | none | not applicable | 0 of 419,592 instances, `make eco-banned-count` |
-| Idle standard-cell power | 15% of full load | 15.4% (3.643 of 23.644 mW, extracted), `make idle_power` (missed; route10: 11.7%) | 15.1% (3.772 of 25.020 mW, corrected extraction; missed; route10-eco: 10.8%) |
-| Static IR drop | 3% per rail | pass | pass |
+| clk_core insertion delay | 3.5 ns | 5.474 ns at ss (missed), `make clock_tree` | 5.729 ns at ss (missed; the block's tree, kept) |
+| clk_core skew, SRAM clock pins included | 0.6 ns | 2.361 ns at ss (missed), `make clock_tree` | 2.461 ns at ss (missed) |
+| Clock-pin slew at tt | 150 ps | pass (122.1 ps, worst of 4,510 pins) | pass (125.6 ps, worst of 4,510 pins) |
+| Port-register skew | 3% of the period or 500 ps | pass on every clock at every corner (clk_core 0.435 ns, clk_ahb 0.584 ns against 0.600 at ss) | clk_ahb 0.637 ns at ss against 0.600 (missed); clk_core 0.455 ns at ss and every other clock and corner pass |
+| Slew and capacitance | Liberty and SDC limits | pass at every corner in both modes | 2 pins over slew at ss on one scan-enable net (missed); capacitance passes |
+| Antenna | clean | 2 nets (missed) | 8 nets (missed) |
+| Banned cells of the late kit update | none | not applicable | 0 of 418,837 instances, `make eco-banned-count` |
+| Idle standard-cell power | 15% of full load | 13.4% (3.162 of 23.526 mW, extracted), `make idle_power` | 13.3% (3.294 of 24.828 mW, corrected extraction) |
+| Static IR drop | 3% per rail | pass (0.06%) | pass |
 | One L1 Doppler bin | 12,500 cycles | 11,955 (bench_bin_cycles) | 11,955 |
 | Six-bin search | 95,000 cycles | 78,508 (bench_search_cycles) | 78,508 |
-| Size | about 38,000 cells | 36,812 after synthesis at FFT_WIDTH 14 | same netlist |
+| Size | about 38,000 cells | 36,897 after synthesis at FFT_WIDTH 14 | same netlist |
 
 ## Verification
 
 | Check | Result |
 |---|---|
-| Testbench, twelve runs (tb/) | all pass (route11, signoff bench; also on the ECO level) |
-| Coverage | pass (route11, signoff coverage: 98.9% of lines and 98.1% of branches; also in CI) |
-| Mutants | 29 of 30, and 20 of 20 in control logic, caught (signoff mutants passes on route11 and on the ECO level) |
-| Gate-level runs of the bench | 24 of 24 on the synthesized and final netlists of route11 and of the ECO level (signoff gatesim) |
-| Equivalence, RTL match, structure | all items pass on route11's final netlist and on the ECO level's |
+| Testbench, twelve runs (tb/) | all pass (route12, signoff bench; also on the ECO level) |
+| Coverage | pass (route12, signoff coverage: 98.9% of lines and 98.1% of branches; also in CI) |
+| Mutants | 29 of 30, and 20 of 20 in control logic, caught (signoff mutants passes on route12 and on the ECO level) |
+| Gate-level runs of the bench | 24 of 24 on the synthesized and final netlists of route12 and of the ECO level (signoff gatesim) |
+| Equivalence, RTL match, structure | all items pass on route12's final netlist and on the ECO level's |
 | Unit benches (tests/unit) | butterfly and transform bit-exact against the model at FFT_WIDTH 14, 15 and 16 |
-| Scan shift through all eight chains | passes on route11 and on the ECO level (chains of 563 and 564 flops), `make scan_shift` |
-| Scan chain wire | 12.6 to 22.5 mm a chain from flop to flop at global placement, against at most 40 mm (CI's floorplan check, which fails on route10's placement and on a scattered chain) |
-| Four-state simulation | passes on the RTL, the synthesized netlist, and route11's and the ECO level's final netlists, `make four_state` |
+| Scan shift through all eight chains | passes on route12 and on the ECO level (chains of 563 and 564 flops), `make scan_shift` |
+| Scan chain wire | 11.3 to 20.4 mm a chain from flop to flop at route12's global placement, against at most 40 mm (CI's floorplan check, which fails on route10's placement and on a scattered chain) |
+| Four-state simulation | passes on the RTL, the synthesized netlist, and route12's and the ECO level's final netlists, `make four_state` |
 
 One mutant survives: a read-pointer synchronizer stage of the request queue without its reset. A fabric reset of legal length flushes it from the already reset core side, so no legal test has shown it, although the bench checks the queue status back to back after every fabric reset.
 
 ## Open items
 
-Each miss below lists its attempts; runs/route11.rst has the latest, and the earlier records the rest.
+Each miss below lists its attempts; runs/route12.rst has the latest, and the earlier records the rest.
 
-- Clocks: the clk_core tree misses its insertion and skew targets (5.316 and 2.270 ns at ss on route11's routed wires extracted with the kit's maximum rules, `make clock_tree` in route11's run; route10: 6.512 and 3.031 ns); five tree structures were tried (runs/route6.rst to runs/route8.rst), and route11 changed only the wiring around the tree. The clock check of sign-off passes on both levels since route11: the repair stage's shift session aims the port registers at the clock's mean arrival, with clock-buffer chains ahead of early ones and tap buffers one level up the tree for late ones (flow/port_clocks.tcl); route10's chains aimed at the latest port register and missed by 1.192 ns at ss.
-- Electrical: route12's block trial passes electrical at every corner in both modes (runs/route12.rst), and signoff/pending no longer has the block's row; the figures below are route11's. The block has 182 pins over the slew limit and 2 over capacitance at ss, and 1 over capacitance at tt (route10: 5,626 and 181). 118 of the slew pins are the loads of one scan-enable tree net (`scan_en_buffered_tree_0_36`, 117 pins on one `buf_8`, 0.64 pF): scan_en is held constant in the function mode's sessions, where the design repair runs, and the shift session repairs only hold, so no session repairs the scan-enable tree on its routed wires. 59 are on the nets of the inputs `ahb_hwdata[0]` and `[4]` (the input buffer of `ahb_hwdata[0]` stands 630 um south of its pin). The capacitance misses are a read register of an L5 spectrum bank and the L1 surface SRAM's `dout1[23]`. Attempts: route8 and route9a (repair before the route), route9d's net-by-net repair (did not reach a routed block), route10's removal of detoured buffer chains, and route11's stitch by bands (5,626 to 284 pins) and design repair with 10% margins on the kit's maximum rules in the timing stage (284 to 182). The ECO level has 354 pins over slew and 14, 3 and 2 over capacitance at ss, tt and ff; they were not grouped by net.
-- Antenna: route12's block trial leaves 2 nets after three rounds (signoff/pending, runs/route12.rst): an L5 surface SRAM's `csb1` net, whose met3 ratio lies above what any diode area allows, and a met1 island with no diode. Route11: 2 nets on the block after two antenna rounds on the routed wires (91 to 5 to 2 nets; route10: 519), and 4 on the ECO level after its two rounds (257 to 31 to 4; route10-eco: 871). A third round with `repair_antennas -jumper_only` in a trial left the block's nets as they were. Attempts before route11: rounds in the routing session (route7, route8: stopped), in a session of their own at route8's congestion (2,909 router violations after 40 minutes, stopped), and diodes at the violating pins (route9c, route9d: stopped in the route).
-- Idle power: route12's RTL change (commit 6474db8) stops the scheduler's request fields, whose leaf gate drew 0.57 mW of route11's 3.643 mW at idle (runs/idle_power_route11.rst); its effect is not measured yet. 15.4% of full load on route11 (3.643 of 23.644 mW in standard cells at tt, extracted; `make idle_power` in route11's run), over the 15% target; route10 read 11.7% (4.166 of 35.739 mW). The full-load figure fell by a third with the wire (route10's chains ran their scan hops on the functional nets of their flops), the idle figure by an eighth, so the ratio rose. The design review's 5.42 mW (row O4) was 15% of route5's full load; at route11's full load 15% is 3.547 mW, 0.096 mW under the idle figure.
-- The late kit update's ECO level (runs/route11.rst) passes every check of sign-off but antenna and electrical; of its own targets, the clock tree's insertion and skew and the idle power miss, as the block's do. Its timing stage now follows its antenna rounds: run after them, the rounds had taken setup to -0.053 ns at ss on 2 endpoints (first build of route11-eco).
-- route11's run ran `make signoff` from a clean clone with the build folder kept between sessions, so it took every stage database as built (their stage keys matched) and ran the hand-off views, the sign-offs and the own scripts; `make signoff` from an empty build folder was not run. The databases were built stage by stage at the commits named in runs/route11.rst, in worktrees and build folders of their own, and moved into the build folder with their keys.
+- Clocks: the clk_core tree misses its insertion and skew targets (5.474 and 2.361 ns at ss on route12's routed wires extracted with the kit's maximum rules, `make clock_tree` in route12's run; route11: 5.316 and 2.270 ns; route10: 6.512 and 3.031 ns); five tree structures were tried (runs/route6.rst to runs/route8.rst), and route11 and route12 changed only the wiring and the placement around the tree. Its correlator subtrees take about 2.8 ns below the unit gates, which the trunk reaches at 0.76 ns at ss (a probe of route11's final files, not part of the flow). Sign-off's clock check passes on the block; clk_ahb's port-register skew is thin there (0.584 ns at ss against 0.6).
+- The ECO level's clock check fails on clk_ahb's port-register skew at ss (0.637 ns against 0.6, one register of 149, `u_regs.state[1]_reg`): the ECO keeps the block's tree, and the corrected extraction moves that register past the bound. No ECO stage aims the port registers again, since the frozen check holds the clock tree. route12's run started without a pending row for it, so its ECO verdict is SIGNOFF FAIL; signoff/pending now lists it.
+- Antenna: 2 nets on the block after three antenna rounds (122 nets to 13, 4 and 2): `net680`, a 1.4 mm net into the L5 surface SRAM's `csb1` on the macro's east edge, whose met3 ratio (37,643 against 9,764) lies above the 11,600 that the kit's rule allows met3 with any diode area, so only a shorter met3 wire at the pin mends it (a buffer beside the pin or a hop to met4, neither tried); and `net797`, a met1 island at `_38329_/A` with no diode. Two diodes beside a violating pin in a trial were joined to their net on met2 and left its met1 island as it was; `repair_antennas -iterations 5` in a trial round left both nets. The ECO level has 8 nets: its rounds end at 3, and the routes of its timing stage, which follows them since route11 (run after them, the rounds had broken setup), add the rest. Earlier attempts: rounds in the routing session (route7, route8: stopped), in a session of their own at route8's congestion (stopped), diodes at the violating pins (route9c, route9d: stopped in the route), a third round with `repair_antennas -jumper_only` (route11: no change).
+- Electrical: the block passes at every corner in both modes since route12 (route11: 182 slew pins; the scan-enable tree, which no function-mode repair saw, and input buffers far from their pins). The ECO level has 2 pins over the slew limit at ss, on the upper scan-enable net `scan_en_buffered_tree_1_10` (1.821 ns), which its design repair on the corrected rules left (route11-eco: 354 pins).
+- The ECO level's hold in shift mode at ff is +0.013 ns (`u_regs.u_req_fifo.entry[1][5]_reg` to `u_sched.req_prn[5]_reg/D`), a thin margin; the block's is +0.093 ns.
+- The repair and timing stages of the block route the whole block again from the guides: with the untouched wires kept, route12's repair stage stopped with DRT-1231 (a pin without access point, `u_regs.doppler_first[6]_reg/RESET_B`), whose cause was not found. The antenna rounds and the ECO's stages keep their wires; flow/openroad_stage.sh runs a session again after DRT-1231 with the wires of that pin's cell removed, which route12's run needed once, in the block's first antenna round.
 - The locked limits give a planned size of 76,000 cells, twice the requirements' estimate. The locked file can't be mended here, so signoff/pending lists it and the project holds itself to 38,000.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
 
