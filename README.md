@@ -55,7 +55,7 @@ One mutant survives: a read-pointer synchronizer stage of the request queue with
 
 Each miss below lists its attempts; runs/route12.rst has the latest, and the earlier records the rest.
 
-- Clocks: the clk_core tree misses its insertion and skew targets (5.474 and 2.361 ns at ss on route12's routed wires extracted with the kit's maximum rules, `make clock_tree` in route12's run; route11: 5.316 and 2.270 ns; route10: 6.512 and 3.031 ns); five tree structures were tried (runs/route6.rst to runs/route8.rst), and route11 and route12 changed only the wiring and the placement around the tree. Its correlator subtrees take about 2.8 ns below the unit gates, which the trunk reaches at 0.76 ns at ss (a probe of route11's final files, not part of the flow). Sign-off's clock check passes on the block; clk_ahb's port-register skew is thin there (0.584 ns at ss against 0.6).
+- Clocks (signoff/pending, row clock_tree): the clk_core tree misses its insertion and skew targets (5.474 and 2.361 ns at ss on route12's routed wires extracted with the kit's maximum rules, `make clock_tree` in route12's run; route11: 5.316 and 2.270 ns; route10: 6.512 and 3.031 ns); five tree structures were tried (runs/route6.rst to runs/route8.rst), and route11 and route12 changed only the wiring and the placement around the tree. Its correlator subtrees take about 2.8 ns below the unit gates, which the trunk reaches at 0.76 ns at ss (a probe of route11's final files, not part of the flow). Sign-off's clock check passes on the block; clk_ahb's port-register skew is thin there (0.584 ns at ss against 0.6).
 - The ECO level's clock check fails on clk_ahb's port-register skew at ss (0.637 ns against 0.6, one register of 149, `u_regs.state[1]_reg`): the ECO keeps the block's tree, and the corrected extraction moves that register past the bound. No ECO stage aims the port registers again, since the frozen check holds the clock tree. route12's run started without a pending row for it, so its ECO verdict is SIGNOFF FAIL; signoff/pending now lists it.
 - Antenna: 2 nets on the block after three antenna rounds (122 nets to 13, 4 and 2): `net680`, a 1.4 mm net into the L5 surface SRAM's `csb1` on the macro's east edge, whose met3 ratio (37,643 against 9,764) lies above the 11,600 that the kit's rule allows met3 with any diode area, so only a shorter met3 wire at the pin mends it (a buffer beside the pin or a hop to met4, neither tried); and `net797`, a met1 island at `_38329_/A` with no diode. Two diodes beside a violating pin in a trial were joined to their net on met2 and left its met1 island as it was; `repair_antennas -iterations 5` in a trial round left both nets. The ECO level has 8 nets: its rounds end at 3, and the routes of its timing stage, which follows them since route11 (run after them, the rounds had broken setup), add the rest. Earlier attempts: rounds in the routing session (route7, route8: stopped), in a session of their own at route8's congestion (stopped), diodes at the violating pins (route9c, route9d: stopped in the route), a third round with `repair_antennas -jumper_only` (route11: no change).
 - Electrical: the block passes at every corner in both modes since route12 (route11: 182 slew pins; the scan-enable tree, which no function-mode repair saw, and input buffers far from their pins). The ECO level has 2 pins over the slew limit at ss, on the upper scan-enable net `scan_en_buffered_tree_1_10` (1.821 ns), which its design repair on the corrected rules left (route11-eco: 354 pins).
