@@ -12,16 +12,23 @@ source $::env(BLOCK_DIR)/eco_timing.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/eco_kit.tcl
 source $::env(FLOW_DIR)/guide_boxes.tcl
+source $::env(FLOW_DIR)/port_clocks.tcl
+source $::env(FLOW_DIR)/eco_fixes.tcl
 
 # The route of the touched nets (reroute, flow/eco_lib.tcl) counts the detours of its global route; here it
-# also gives the detoured nets guides within their pins' boxes (flow/guide_boxes.tcl).
+# also gives the detoured nets guides within their pins' boxes (flow/guide_boxes.tcl), and the nets whose
+# driver stays over its capacitance limit (capacitance_nets, flow/eco_fixes.tcl) such guides whatever
+# their length.
 rename detours count_detours
+set capacitance_nets [dict create]
 proc detours {touched} {
-  global eco_timing_box_ratio eco_timing_box_excess eco_timing_box_margin signal_layers
+  global eco_timing_box_ratio eco_timing_box_excess eco_timing_box_margin signal_layers capacitance_nets
   count_detours $touched
   lassign [split $signal_layers -] first last
   set replaced [box_guides $touched $eco_timing_box_ratio $eco_timing_box_excess $eco_timing_box_margin $first $last]
   utl::info FLW 72 "$replaced touched nets get guides within their boxes"
+  set boxed [box_guides $capacitance_nets 0 0 $eco_timing_box_margin $first $last]
+  utl::info FLW 104 "$boxed of [dict size $capacitance_nets] nets over capacitance get guides within their boxes"
 }
 set kit_eco $::env(ECO_KIT)
 
@@ -81,6 +88,17 @@ for {set round 0} {$round <= $eco_timing_rounds} {incr round} {
   read_sdc constraints/func.sdc
 
   record_start
+  # Port registers that the corrected extraction takes too late lose buffers of their own clock chains
+  # (trim_port_chains, flow/eco_fixes.tcl); the nets then take estimates and every other net its wires.
+  set trimmed [trim_port_chains [port_clock_bounds constraints/func.sdc] $eco_port_clock_fill $eco_port_clock_step]
+  utl::info FLW 105 "$trimmed port-register chain buffers taken out"
+  if {$trimmed} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build_dir/${tag}_$corner.spef
+    }
+    read_sdc constraints/func.sdc
+  }
   # Slew and capacitance on the corrected maximum rules, with margins, as the block's timing stage repairs on
   # the kit's (flow/route_eco.tcl): route11's ECO level had 354 pins over the slew limit and 14 over
   # capacitance at ss at sign-off, among them 24 loads of an L5 butterfly net (window[14], o21ai_4) that the
@@ -94,9 +112,18 @@ for {set round 0} {$round <= $eco_timing_rounds} {incr round} {
   utl::info FLW 44 "$chained buffers in hold chains"
   report_stage ${tag}_repaired
   utl::info FLW 6 "${tag}_repaired worst hold slack: [format %.3f [worst_slack -min]]"
+  set capacitance_nets [capacitance_nets]
 
   place_changed $banned
   set touched [touched_nets $report_dir/${tag}_moved.txt]
+  set touched [dict merge $touched $capacitance_nets]
+  # A round that changed nothing routes nothing: its wires go back, and the next extraction would read the
+  # same (route13's ECO rounds 1 and 2 each routed the block again for no change, about 10 minutes a round).
+  if {![dict size $touched]} {
+    restore_wires $touched
+    utl::info FLW 106 "${tag}: no net touched; the rounds end"
+    break
+  }
   check_clock_gates
   unroute $touched
   reroute $tag $eco_repair_droute_iterations 0 $route_repair_keep_wires 0 $touched

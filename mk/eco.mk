@@ -117,7 +117,8 @@ $(ECO_DIR)/eco_antenna.odb: $(ECO_DIR)/keys/eco_antenna
 # and ff corners of this level do (flow/eco_timing.tcl)
 $(ECO_DIR)/keys/eco_timing: $(ECO_DIR)/eco_antenna.odb FORCE
 	@$(KEY) $@ $< $(COMMON) $(SDC) $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/guide_boxes.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/openroad_stage.sh $(FLOW_DIR)/eco_kit.tcl \
-	  $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco_timing.tcl $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
+	  $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco_timing.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/eco_fixes.tcl \
+	  $(ECO_KIT)/banned_cells.txt $(ECO_CORRECTED)
 $(ECO_DIR)/eco_timing.odb: $(ECO_DIR)/keys/eco_timing
 	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl > $(ECO_DIR)/logs/eco_timing.log 2>&1 \
 		|| (tail -20 $(ECO_DIR)/logs/eco_timing.log; exit 1)

@@ -19,3 +19,9 @@ set eco_timing_setup_reserve 0.08
 set eco_timing_box_ratio 3
 set eco_timing_box_excess 300
 set eco_timing_box_margin 10
+# Port registers more than this fraction of their clock's bound after the mean at ss, on the corrected
+# maximum rules, lose buffers of their own clock chains at this delay (ns) a buffer (trim_port_chains,
+# flow/eco_fixes.tcl); the block's repair stage aims at 0.6 of the bound with chain buffers of about 0.14 ns
+# (flow/yamba_acq/route_repair.tcl).
+set eco_port_clock_fill 0.7
+set eco_port_clock_step 0.14
