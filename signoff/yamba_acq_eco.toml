@@ -20,7 +20,7 @@ gds = "$eco/6_final.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "logic", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-except = ["sky130_fd_sc_hd__*", "u_regs.state?1?_reg", "u_regs_state_1__reg_port_clock_*"]
+except = ["sky130_fd_sc_hd__*", "u_regs.state[1]_reg", "u_regs_state_1__reg_port_clock_*"]
 reason = "the late kit update replaces the banned cells, repairs timing with new and resized standard cells, and fills again; one port register of clk_ahb, which the corrected deck takes past its bound, loses buffers of its own clock chain"
 
 # the corrected deck of the late kit update at each corner's RC
