@@ -14,14 +14,16 @@ gds = "$eco/6_final.gds"
 
 # Base layers hold the macros to the start, and every standard cell is free there, since the ECO replaces,
 # resizes and adds cells and their fill. Clock gates are held by the clock tree, which keeps every cell but
-# the clock chain of one port register: under the corrected deck u_regs.state[1]_reg arrived 0.607 ns after
-# clk_ahb's mean at ss (bound 0.600; route13-eco), and the timing ECO takes buffers of its own chain out
-# (flow/eco_fixes.tcl, trim_port_chains).
+# the clock chains of three clk_ahb port registers: under the corrected deck u_regs.state[1]_reg arrived
+# 0.607 ns after clk_ahb's mean at ss (bound 0.600; route13-eco), and the timing ECO takes buffers of their
+# own chains out where the flow's extraction reads a register over 0.7 of the bound (flow/eco_fixes.tcl,
+# trim_port_chains; route14-eco: state[1] 3 buffers, state[2] and write_pending 1 each).
 [frozen]
 start = "$start"
 keep = ["ports", "logic", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-except = ["sky130_fd_sc_hd__*", "u_regs.state[1]_reg", "u_regs_state_1__reg_port_clock_*"]
-reason = "the late kit update replaces the banned cells, repairs timing with new and resized standard cells, and fills again; one port register of clk_ahb, which the corrected deck takes past its bound, loses buffers of its own clock chain"
+except = ["sky130_fd_sc_hd__*", "u_regs.state[1]_reg", "u_regs.state[2]_reg", "u_regs.write_pending_reg",
+  "u_regs_state_1__reg_port_clock_*", "u_regs_state_2__reg_port_clock_*", "u_regs_write_pending_reg_port_clock_*"]
+reason = "the late kit update replaces the banned cells, repairs timing with new and resized standard cells, and fills again; three port registers of clk_ahb, which the corrected deck takes past the aim, lose buffers of their own clock chains"
 
 # the corrected deck of the late kit update at each corner's RC
 [[corner]]
