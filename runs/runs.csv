@@ -69,3 +69,9 @@ route13,6d57b8e,late timing stage (8 slew and 1 capacitance pins to 4 to 0); wit
 route13,9569748,make signoff: signoff run (recorded; SIGNOFF PASS 29),0.240,,0.061,0,0,361363
 route13-eco,9569748,ECO: swaps; antenna rounds 233 to 27 to 5 to 1; timing stage (1 capacitance pin left); late antenna 1 to 0; final extraction (corrected),0.337,0.000,0.097,0,0,
 route13-eco,9569748,make signoff: signoff run (recorded; SIGNOFF FAIL 28: clocks clk_ahb 0.607 ns at ss; electrical 1 capacitance pin),0.128,,0.078,0,0,379655
+route14a-eco,0fd72f8,ECO on route13's block database: timing stage (3 port-register chains trimmed; dout1[0] routed within its box; round 1 clean); late antenna 1 to 0; final extraction (corrected),0.337,0.000,0.097,0,0,
+route14a-eco,b146f13,make signoff-level-eco: signoff run (recorded; SIGNOFF PASS 30),0.128,,0.078,0,0,379637
+route14,b146f13,make signoff from an empty build folder: block to GDS (0 overflow; 0 router violations); final extraction (nominal),0.392,0.000,0.094,0,0,
+route14,b146f13,make signoff: signoff run (recorded; SIGNOFF PASS 29),0.240,,0.061,0,0,361363
+route14-eco,b146f13,ECO in the same make: swaps; antenna 233 to 27 to 5 to 1; timing stage (3 port-register chains trimmed; dout1[0] routed within its box; round 1 clean); late antenna 1 to 0; final extraction (corrected),0.337,0.000,0.097,0,0,
+route14-eco,b146f13,make signoff: signoff run (recorded; SIGNOFF PASS 30),0.128,,0.078,0,0,379637

@@ -25,17 +25,17 @@ yamba_acq_eco,bench_idle_start_ns,721
 yamba_acq_eco,bench_search_cycles,78508
 yamba_acq_eco,bench_search_end_ns,7.07329e+06
 yamba_acq_eco,bench_search_start_ns,6.11407e+06
-yamba_acq_eco,cell_area_um2,379655
+yamba_acq_eco,cell_area_um2,379637
 yamba_acq_eco,core_area_um2,5.78359e+06
 yamba_acq_eco,die_area_um2,5.8871e+06
 yamba_acq_eco,die_aspect_ratio,1.39595
 yamba_acq_eco,excepted_endpoints,3300
 yamba_acq_eco,exceptions,20
-yamba_acq_eco,hold_slack_ns,0.078251
+yamba_acq_eco,hold_slack_ns,0.078366
 yamba_acq_eco,max_delays_ns,96.632
 yamba_acq_eco,period_ns,12.218
-yamba_acq_eco,power_mw,77.3076
+yamba_acq_eco,power_mw,77.2964
 yamba_acq_eco,setup_slack_ns,0.128431
 yamba_acq_eco,synth_cells,36897
 yamba_acq_eco,timed_endpoints,20786
-yamba_acq_eco,wire_length_um,2.82047e+06
+yamba_acq_eco,wire_length_um,2.82017e+06
