@@ -66,11 +66,23 @@ yamba_acq_eco (route14-eco)
   (3.297 of 24.845 mW in standard cells at tt on the corrected hand-off SPEF) pass; the clock tree fails: clk_core insertion 5.698 ns
   and skew 2.468 ns at ss (the block's tree, kept).
 
+Release bars
+------------
+
+After the make, ``signoff run signoff/yamba_acq.toml -j 6 --release`` and ``signoff run
+signoff/yamba_acq_eco.toml -j 6 --release`` ran side by side in the run's clone, each into a folder of its own
+(``build/signoff_release/NAME``), from 12:17 to 13:04 UTC, with the clone's runs/signoff.csv as the make had
+recorded it. Their verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS yamba_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS yamba_acq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check is the one more check in each (the figures as recorded by the make).
+
 Not run
 -------
 
-- ``signoff run --release`` was not run in this folder. It was run on route14a (runs/route14.rst), whose
-  block stages are route13's with the same keys and whose ECO stages equal this run's line for line, and
-  gave SIGNOFF PASS on both levels.
-- The hand-off views were written by the run (``make handoff`` for both levels, within ``make signoff``);
-  no chip-level timing was run on them.
+- No chip-level timing was run on the hand-off views; the Liberty views at ss and ff rest on the SRAMs'
+  typical-only model wherever a path passes a macro, so they are estimates there.

@@ -100,16 +100,16 @@ block stage and the ECO's stages up to its antenna rounds by their keys and ran 
 --release on route14a
 ---------------------
 
-``signoff run signoff/yamba_acq_eco.toml -j 3 --release`` and ``signoff run signoff/yamba_acq.toml -j 2
---release``, each into a folder of its own in route14a's build folder, after the recorded sign-offs above:
-the ECO level gives SIGNOFF PASS, 31 checks (record among them: 22 of 22 figures as recorded); the block
-RELEASE_BLOCK.
+``signoff run signoff/yamba_acq_eco.toml -j 3 --release`` into a folder of its own in route14a's build
+folder, after the recorded sign-off above: SIGNOFF PASS, 31 checks (record among them: 22 of 22 figures as
+recorded). The same run on the block (``-j 2``) was stopped after 26 checks had passed, to free its cores for
+the release run's own ``--release`` runs (runs/release_1.1.rst); it gave no verdict.
 
 Release run (route14)
 ---------------------
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=7`` from an empty build folder at commit b146f13, the
-release 1.1 run: both levels SIGNOFF PASS (runs/release_1.1.rst). Its stage logs equal route13's for the
+release 1.1 run: both levels SIGNOFF PASS, and ``signoff run --release`` on its folder after it too (runs/release_1.1.rst). Its stage logs equal route13's for the
 block and route14a's for the ECO level. ``flow/picture.py`` on its final DEF wrote runs/yamba_acq_routed.png
 byte for byte as route13's.
 

@@ -4,7 +4,7 @@ YAMBA-ACQ is the dual-band L1/L5 GNSS acquisition engine of an industrial receiv
 
 ![routed block with fill, run route14](runs/yamba_acq_routed.png)
 
-**Status: release 1.1 (commit b146f13, tag release-1.1, run route14): one `make signoff` in a clean clone with an empty build folder built both levels from synthesis to GDS and gave SIGNOFF PASS on both, `yamba_acq` with 29 checks and `yamba_acq_eco` with 30. The own clock-tree script fails on both levels (the clk_core tree's insertion and skew, signoff/pending row clock_tree); every other own script passes. Release 1.0 (commit 18cc9e9, route10) stands as made.** route14's make ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=7` at commit b146f13 from 08:31 UTC on 2026-12-27 (runs/release_1.1.rst); the commits after b146f13 change only README.md, doc/, runs/ and signoff/pending. `signoff run --release` was run on route14a, a trial with the same stage inputs (the ECO on route13's block database, whose stage keys equal route14's; runs/route14.rst), and gave SIGNOFF PASS on both levels; it was not run in route14's own folder. The RTL was frozen at commit dc53b58 and changed twice after freeze: at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables, with the idle power breakdown of the first layout (runs/idle_power_route5.rst) as its reason; and at commit 6474db8, where the scheduler's request fields load only with a request, with route11's breakdown (runs/idle_power_route11.rst) as its reason. Design review row O4 records both. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5, runs/route6.rst to runs/route10.rst). Release 1.0 was made on route10 (runs/release_1.0.rst); route11 to route13 (runs/route11.rst to runs/route13.rst) rebuilt the scan stitching, the port-register clocks, the design repair of the test nets, the repair stages' routes and the antenna rounds, and route13 signed off the block. route14 (runs/route14.rst) changes only the ECO's timing stage: the port registers that the corrected extraction takes past 0.7 of their bound lose buffers of their own clock chains, and nets whose driver stays over its capacitance limit are routed again within their pins' box; route13-eco had failed on one of each.
+**Status: release 1.1 (commit b146f13, tag release-1.1, run route14): one `make signoff` in a clean clone with an empty build folder built both levels from synthesis to GDS and gave SIGNOFF PASS on both, `yamba_acq` with 29 checks and `yamba_acq_eco` with 30. The own clock-tree script fails on both levels (the clk_core tree's insertion and skew, signoff/pending row clock_tree); every other own script passes. Release 1.0 (commit 18cc9e9, route10) stands as made.** route14's make ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=7` at commit b146f13 from 08:31 UTC on 2026-12-27 (runs/release_1.1.rst); the commits after b146f13 change only README.md, doc/, runs/ and signoff/pending. After the make, `signoff run --release` on route14's build folder gave SIGNOFF PASS on both levels (30 and 31 checks, the recorded figures among them). The RTL was frozen at commit dc53b58 and changed twice after freeze: at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables, with the idle power breakdown of the first layout (runs/idle_power_route5.rst) as its reason; and at commit 6474db8, where the scheduler's request fields load only with a request, with route11's breakdown (runs/idle_power_route11.rst) as its reason. Design review row O4 records both. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5, runs/route6.rst to runs/route10.rst). Release 1.0 was made on route10 (runs/release_1.0.rst); route11 to route13 (runs/route11.rst to runs/route13.rst) rebuilt the scan stitching, the port-register clocks, the design repair of the test nets, the repair stages' routes and the antenna rounds, and route13 signed off the block. route14 (runs/route14.rst) changes only the ECO's timing stage: the port registers that the corrected extraction takes past 0.7 of their bound lose buffers of their own clock chains, and nets whose driver stays over its capacitance limit are routed again within their pins' box; route13-eco had failed on one of each.
 
 Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over the core, as the floorplan tool and sign-off count it. At 46% the RTL of commit 6474db8 (276,394 um2 of cells and 2,385,755 um2 of macros, `make utilization`) gives a core of 2,846.48 by 2,031.84 um and a die of 2,866.72 by 2,053.60 um (5.887 mm2, aspect 1.396).
 
@@ -60,7 +60,7 @@ Each miss below lists its attempts; runs/route14.rst and runs/release_1.1.rst ha
 - The ECO level's capacitance: no pin is over its limit, but the L1 surface SRAM's `dout1[12]` reads 27.04 fF of 27.56 at ss (98%). The timing stage routes a net whose driver stays over its limit again within its pins' box (`dout1[0]` on route14-eco); it does not act on a net under the limit.
 - Antenna: both levels pass since route13, whose rounds give pins that diodes can't mend a buf_16 beside them (the L5 surface SRAM's `csb1`, 36,862 against a rule that no diode area lifts above 11,600, and standard-cell pins whose diodes joined their net off the pin's island). Every such buffer is a buf_16, which loads its driver: one o21ai_1 went over its capacitance limit through one in route13's third build, and the late timing stage repaired it; a buffer sized to its driver was not tried.
 - The block's stages after the detailed route: the repair, timing and late stages route the whole block again from the guides, and a block timing round that changes nothing still does (about 10 minutes a round; the ECO's timing stage ends its rounds at such a round since route14, flow/eco_fixes.tcl and flow/eco_timing.tcl, which the block's stages do not read, so that their keys stay); with the untouched wires kept, route12's repair stage stopped with DRT-1231 (a pin without access point, `u_regs.doppler_first[6]_reg/RESET_B`), whose cause was not found, and the first antenna round of every route13 and route14 build met it too: flow/openroad_stage.sh runs a session again after DRT-1231 with the wires of that pin's cell removed. flow/route_late.tcl copies flow/route_eco.tcl's body with another start and name (so that the timing stage kept its key in route13's builds); the two are to become one script.
-- Release 1.1's run (route14) built both levels from an empty build folder at commit b146f13; `signoff run --release` was run on route14a (the same stage inputs, runs/route14.rst) and not in route14's folder. In route14 the first late antenna round met DRT-1231 at the same pin as well (above), and the rerun mended it.
+- Release 1.1's run (route14) built both levels from an empty build folder at commit b146f13, and `signoff run --release` passed on its folder; no chip-level timing was run on the hand-off views. In route14 the first late antenna round met DRT-1231 at the same pin as well (above), and the rerun mended it.
 - The locked limits give a planned size of 76,000 cells, twice the requirements' estimate. The locked file can't be mended here, so signoff/pending lists it and the project holds itself to 38,000.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
 
