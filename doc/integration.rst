@@ -1,7 +1,7 @@
 YAMBA-ACQ integration notes
 ===========================
 
-``yamba_acq`` is a hard block on sky130hd with nine SRAM macros, a core of 2,846.94 by 2,034.56 um and a margin of 10.12 um at the west and east and 10.88 um at the south and north, which gives an outline of 2,867.18 by 2,056.32 um. The exact outline is the one in its LEF. The block is delivered twice, as ``yamba_acq`` and as ``yamba_acq_eco``, the ECO for the late kit update. The ECO keeps the outline, pins, macro placement and clock gates, so either one fits the same place in the chip. The ports, registers and reset outcomes are specified in the interface document, and the engine, its clocking and its floorplan in the specification.
+``yamba_acq`` is a hard block on sky130hd with nine SRAM macros, a core of 2,846.48 by 2,031.84 um and a margin of 10.12 um at the west and east and 10.88 um at the south and north, which gives an outline of 2,866.72 by 2,053.60 um. The exact outline is the one in its LEF. The block is delivered twice, as ``yamba_acq`` and as ``yamba_acq_eco``, the ECO for the late kit update. The ECO keeps the outline, pins, macro placement and clock gates, so either one fits the same place in the chip. The ports, registers and reset outcomes are specified in the interface document, and the engine, its clocking and its floorplan in the specification.
 
 Pins
 ----
@@ -57,7 +57,7 @@ Clocks and port budgets
      - 25 MHz
      - asynchronous in function mode
 
-In shift mode the three clocks must come from one tester source. In function mode they may have any phase relation, since every crossing inside the block is synchronized.
+In shift mode the three clocks must come from one tester source. In function mode they may have any phase relation, since every crossing inside the block is synchronized. Each clock must run while its reset port is high. A front end that stops clk_smp holds rst_smp_n low from before the clock stops until it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ Resets
 
 Each domain has its own active-low reset. A reset may be asserted at any time, alone or with the others, and the resets may be released in any order. ``rst_core_n`` and ``rst_smp_n`` may be released asynchronously. ``rst_ahb_n`` must be released synchronously to ``clk_ahb``, as AHB-Lite requires, because the AHB front end uses it without a synchronizer.
 
-Every reset must be held low for at least 100 ns while all three clocks run. At power-up all three resets are held low until the clocks have run for at least 100 ns. A master may start a transfer in the first cycle after ``rst_ahb_n`` rises, and the slave then inserts at most three wait states. What each reset clears, and what software sees afterwards, is given in the interface document, section Resets.
+Every reset must be held low for at least 100 ns while all three clocks run. At power-up all three resets are held low until the clocks have run for at least 100 ns. A master may start a transfer in the first cycle after ``rst_ahb_n`` rises, and the slave then inserts at most three wait states in all, a read's own included. What each reset clears, and what software sees afterwards, is given in the interface document, section Resets.
 
 Scan
 ----

@@ -234,7 +234,7 @@ Every request gives one or two result records, the last of them marked. A record
    * - 0
      - 15
      - ``candidate``
-     - 0 for the best candidate or the first detection, 1 for the second.
+     - 1 in the second record of a ``DETECTED`` or ``CONFIRMED`` pair, otherwise 0.
    * - 0
      - 31:16
      - ``l1_epoch``
@@ -279,16 +279,16 @@ Fields that a status does not use read as zero.
      - Meaning and fields
    * - 0
      - ``DETECTED``
-     - Search without L5 confirmation. One record per detection (one or two). ``l1_lag``, ``doppler``, ``l1_power`` and ``power`` (equal to ``l1_power``) are set.
+     - Search without L5 confirmation. One record per detection (one or two). ``l1_lag``, ``doppler``, ``l1_power``, ``power`` (equal to ``l1_power``) and ``l1_epoch`` are set.
    * - 1
      - ``CONFIRMED``
      - Search with L5 confirmation. One record per combined candidate (one or two). Every field is set.
    * - 2
      - ``NO_DETECTION``
-     - No lag lies above the threshold. One record whose ``l1_lag``, ``doppler`` and ``l1_power`` give the strongest lag.
+     - No lag lies above the threshold. One record whose ``l1_lag``, ``doppler`` and ``l1_power`` give the strongest lag, with ``l1_epoch`` set.
    * - 3
      - ``L5_TIMEOUT``
-     - An L5 window was not captured within 1.25 ms of arming. One record with the detection's ``l1_lag``, ``doppler`` and ``l1_power``. The request ends there.
+     - An L5 window was not captured within 1.25 ms of arming. One record with the detection's ``l1_lag``, ``doppler`` and ``l1_power``, and ``l1_epoch``. The request ends there.
    * - 4
      - ``CAPTURED``
      - A capture command completed. ``l1_epoch`` is set.
@@ -310,9 +310,9 @@ The epoch count is a 16-bit count of epoch strobes since the sample domain left 
 Bus protocol
 ------------
 
-The slave follows AHB-Lite. ``ahb_hready`` high with ``ahb_hsel`` and a NONSEQ or SEQ transfer starts an access. IDLE and BUSY transfers get a zero-wait OKAY response. A write completes with no wait state. A read takes one wait state, and ``ahb_hrdata`` is valid in the cycle in which ``ahb_hreadyout`` returns high. It then holds that value until the next read completes, and it is zero from a fabric reset until the first read. ``ahb_hreadyout`` is high during reset.
+The slave follows AHB-Lite. ``ahb_hready`` high with ``ahb_hsel`` and a NONSEQ or SEQ transfer starts an access. IDLE and BUSY transfers get a zero-wait OKAY response. A write completes with no wait state. A read takes one wait state, and ``ahb_hrdata`` is valid in the cycle in which ``ahb_hreadyout`` returns high. It then holds that value until the next read completes, and it is zero from a fabric reset until the first read. A read that gets an error leaves ``ahb_hrdata`` unchanged. ``ahb_hreadyout`` is high during reset.
 
-An error takes the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. A write that gets an error has no effect. These accesses get an error:
+An error takes the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. An access that gets an error, a read as well, takes these two cycles in all, outside the wait states after a fabric reset. A write that gets an error has no effect. These accesses get an error:
 
 - any address outside the register map, or a size other than a word
 - a write to ``REQ_PUSH`` while the request queue is full
@@ -345,12 +345,12 @@ Offset write against a running request
    ``OFFSET`` is copied when a request is pushed. A later write affects only later requests.
 
 AHB access during a domain's reset
-   While ``rst_ahb_n`` is low the slave accepts no transfer and holds ``ahb_hreadyout`` high. In the first cycles after ``rst_ahb_n`` rises, the slave inserts wait states until the rest of the register file has left reset, at most three cycles, and then completes the access. While ``STATUS.core_reset`` is set, accesses that need the core domain get an error, and all others complete normally. A fabric reset also resets the core domain, which leaves reset up to three ``clk_core`` cycles after the register file. A request pushed in that time waits in the queue and is run normally.
+   While ``rst_ahb_n`` is low the slave accepts no transfer and holds ``ahb_hreadyout`` high. In the first cycles after ``rst_ahb_n`` rises, the slave inserts wait states until the rest of the register file has left reset, at most three wait states in all, a read's own included, and then completes the access. While ``STATUS.core_reset`` is set, accesses that need the core domain get an error, and all others complete normally. A fabric reset also resets the core domain, which leaves reset up to three ``clk_core`` cycles after the register file. A request pushed in that time waits in the queue and is run normally.
 
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released through a synchronizer in its domain (the AHB front end excepted, which takes ``rst_ahb_n`` directly). A reset clears both ends of every crossing that it touches. The far end is cleared by the reset state passed through a two-flop synchronizer, so it is cleared two to three of its own cycles later, and it reads as empty or idle meanwhile. Every toggle and Gray pointer passes through four flops, so that a clear always arrives before the change that the reset made at the near end.
+Each domain has its own reset, asserted asynchronously and released through a synchronizer in its domain (the AHB front end excepted, which takes ``rst_ahb_n`` directly). Each clock must run while its reset port is high. A front end that stops clk_smp holds rst_smp_n low from before the clock stops until it runs again. A reset clears both ends of every crossing that it touches. The far end is cleared by the reset state passed through a two-flop synchronizer, so it is cleared two to three of its own cycles later, and it reads as empty or idle meanwhile. Every toggle and Gray pointer passes through four flops, so that a clear always arrives before the change that the reset made at the near end.
 
 .. list-table::
    :header-rows: 1

@@ -456,7 +456,7 @@ A pass starts its first reads only when the previous pass has written every addr
 Timeouts
 --------
 
-A capture command that has not completed 2.5 ms (204,600 core cycles) after arming ends with ``CAPTURE_TIMEOUT``, and an L5 window that has not completed 1.25 ms (102,300 core cycles) after arming ends the search with ``L5_TIMEOUT``. In both cases the scheduler cancels the capture and waits for the capture unit to acknowledge the cancel, or for the sample domain to be in reset, before it arms another. Each command and its completion carry a two-bit identifier, and a completion whose identifier is not that of the command in progress is ignored.
+A capture command that has not completed 2.5 ms (204,600 core cycles) after arming ends with ``CAPTURE_TIMEOUT``, and an L5 window that has not completed 1.25 ms (102,300 core cycles) after arming ends the search with ``L5_TIMEOUT``. In both cases the scheduler cancels the capture and waits for the capture unit to acknowledge the cancel, or for the sample domain to be in reset, before it arms another. The record is written once the cancel is acknowledged or the sample domain is in reset. Each command and its completion carry a two-bit identifier, and a completion whose identifier is not that of the command in progress is ignored.
 
 Clocks
 ------
