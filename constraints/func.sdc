@@ -27,6 +27,8 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] electrical.sdc]
 
+# rst_ahb_n is an input of clk_ahb in this mode (interfaces.sdc).
+set fabric_reset_clocked 1
 source [file join [file dirname [info script]] interfaces.sdc]
 
 # clock domain crossings
@@ -34,7 +36,7 @@ source [file join [file dirname [info script]] interfaces.sdc]
 # launch and capture latency left out, and its hold check is cut because the synchronizer or the handshake
 # decides when the far side samples.
 
-# request fifo words and gray write pointer
+# request fifo words and gray write pointer; the hold of rst_ahb_n into the core reset synchronizer
 set_max_delay 12.218 -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 

@@ -23,4 +23,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] electrical.sdc]
+# rst_ahb_n is held high while the chains shift (interfaces.sdc).
+set fabric_reset_clocked 0
 source [file join [file dirname [info script]] interfaces.sdc]

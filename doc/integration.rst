@@ -79,12 +79,16 @@ In shift mode the three clocks must come from one tester source. In function mod
      -
      - 8 ns
      - clk_ahb
+   * - ``rst_ahb_n``
+     - 10 ns
+     -
+     - clk_ahb
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - 4 ns
      - 4 ns
      - clk_core, shift mode
 
-The minimum delay is zero on every port. The budgets of the sample, AHB and interrupt ports apply in function mode. Every budget is counted from the mean arrival of the clock at the registers of the block, not from the clock pin. The Liberty model gives the arcs from the clock pins with the insertion delay of the block included, and the chip times the interface from that model. The block bounds every path from a reset port at one period of the clock of its domain. ``scan_en`` and ``test_mode`` are static in function mode.
+The minimum delay is zero on every port. The budgets of the sample, AHB, interrupt and ``rst_ahb_n`` ports apply in function mode. Every budget is counted from the mean arrival of the clock at the registers of the block, not from the clock pin. The Liberty model gives the arcs from the clock pins with the insertion delay of the block included, and the chip times the interface from that model. ``rst_ahb_n`` is released synchronously to clk_ahb, so the block checks its recovery and removal at each flop that it clears directly (the AHB front end, ``u_rst_ahb`` and the clk_ahb synchronizers), and its budget counts as the AHB inputs' do. The block bounds every path from ``rst_core_n`` and ``rst_smp_n``, and from ``rst_ahb_n`` in shift mode and into the core reset synchronizer, at one period of the clock of the receiving domain. ``scan_en`` and ``test_mode`` are static in function mode.
 
 Clock insertion. The mean clock arrival at the registers of each clock, from ``signoff run`` on
 route14 (sign-off's extraction at each corner, function mode; shift mode reads the same figures) in

@@ -711,9 +711,7 @@ The read data of a macro arrives after the falling edge, so the register at edge
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over the core area. It is the figure that ``initialize_floorplan -utilization`` and the placement check of sign-off count. The outline is sized at 46% and a core aspect of 1.4 from the netlist at the first floorplan, and the utilization script fails when that floorplan lies more than one point off 46%. The macro sizes are taken from the macro LEF files, and the nine macros have 2,385,755 um2.
-
-On the RTL frozen for the first layout, 275,732 um2 of cells with scan flops gave a core of 2,846.02 by 2,031.84 um (5.78 mm2). The RTL with the register file and capture gates (see Idle power) gives 277,235 um2 and a core of 2,846.94 by 2,034.56 um (5.79 mm2, run route6), a die of 2,867.18 by 2,056.32 um with the margin. The RTL with the scheduler's request-field enable (see Idle power) gives 276,394 um2 and a core of 2,846.48 by 2,031.84 um, a die of 2,866.72 by 2,053.60 um (5.887 mm2, aspect 1.396; the utilization script in route12's run). The macros take 41% of the core, and 3.4 mm2 remain for cells and wires. The limits hold the die area between 5.76 and 6.00 mm2 and its aspect between 1.35 and 1.45.
+Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over the core area. It is the figure that ``initialize_floorplan -utilization`` and the placement check of sign-off count. The outline is fixed: a die of 2,866.72 by 2,053.60 um (5.887 mm2, aspect 1.396) and a core of 2,846.48 by 2,031.84 um, inset by 10.12 um at the west and east and 10.88 um at the south and north. It was sized at 46% and a core aspect of 1.4 from the netlist of the RTL with the scheduler's request-field enable (see Idle power), 276,394 um2 of cells with scan flops, and the floorplan stage draws it from these figures whatever netlist it reads. The utilization script fails when the netlist lies more than one point off 46% over this core, or when the floorplan's die or core differs from it. The macro sizes are taken from the macro LEF files, and the nine macros have 2,385,755 um2. They take 41% of the core, and 3.4 mm2 remain for cells and wires. The limits hold the die area between 5.76 and 6.00 mm2 and its aspect between 1.35 and 1.45.
 
 The first layout counted the utilization over the core less the macros and their keep-outs. That gave a core of 3.59 mm2 with the macros at 66% of it, 74% by the count above on the synthesized cells and 76% in the placement check on the routed cells. Its global route used 72% of the tracks and overflowed by 100,286, nearly all where nets crossed the macro rows, because each row of three 2 kB macros left only 192 um of a 2,241 um core for its gaps and ends. That outline is withdrawn, and its figures remain in the run records of route1 to route5.
 

@@ -8,8 +8,8 @@ source $platform_dir/setRC.tcl
 set_dft_config -max_chains 8
 scan_replace
 
-# outline from the instance area of the netlist, standard cells with scan flops and the macros, at the target
-# utilization, as initialize_floorplan -utilization counts it
+# the fixed outline of the block's settings; the instance area of the netlist, standard cells with scan flops
+# and the macros, is reported against it as initialize_floorplan -utilization counts it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -23,14 +23,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set margin_x [expr {round($core_margin / $site_width) * $site_width}]
-set margin_y [expr {round($core_margin / $row_height) * $row_height}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-  -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
+lassign $core_box left bottom right top
+set core_width [expr {$right - $left}]
+set core_height [expr {$top - $bottom}]
+initialize_floorplan -site $site -die_area $die_box -core_area $core_box
 source $::env(BLOCK_DIR)/macros.tcl
 source $platform_dir/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

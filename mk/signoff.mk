@@ -70,10 +70,10 @@ idle_power:
 	@POWER_ODB=$(POWER_ODB) POWER_SPEF="$(POWER_SPEF)" POWER_PATCH=$(POWER_PATCH) POWER_THREADS=$(SCRIPTS_THREADS) \
 	  scripts/idle_power.sh $(SCRIPTS_DIR)/idle_power
 
-# The floorplan check computes the utilization from the netlist of the floorplan database.
+# The floorplan check computes the utilization from the netlist of the floorplan database over the fixed core.
 utilization:
 	@mkdir -p $(SCRIPTS_DIR)
-	@CHECK_STAGE=$(UTILIZATION_STAGE) $(if $(CHECK_SETTINGS),CHECK_SETTINGS=$(CHECK_SETTINGS)) openroad -no_init -exit scripts/utilization.tcl \
+	@CHECK_STAGE=$(UTILIZATION_STAGE) $(if $(CHECK_SETTINGS),CHECK_SETTINGS=$(CHECK_SETTINGS)) $(if $(CHECK_NETLIST_PATCH),CHECK_NETLIST_PATCH=$(CHECK_NETLIST_PATCH)) openroad -no_init -exit scripts/utilization.tcl \
 	  > $(SCRIPTS_DIR)/utilization.session.log 2>&1; status=$$?; \
 	  grep -e "^FAIL" -e "^die" -e "^core" -e "^standard-cell" -e "^macros" -e "^utilization" -e "^UTILIZATION" \
 	    $(SCRIPTS_DIR)/utilization.session.log; \
@@ -107,4 +107,7 @@ scripts-selftest:
 	$(MAKE) --no-print-directory utilization SCRIPTS_DIR=$(SCRIPTS_DIR)/selftest CHECK_SETTINGS=$(SCRIPTS_CASES)/utilization_bad_target.tcl \
 	  > $(SCRIPTS_DIR)/selftest/utilization.log 2>&1; \
 	expect utilization "^UTILIZATION FAIL: utilization [0-9.]* % against 60 %" $$?; \
+	$(MAKE) --no-print-directory utilization SCRIPTS_DIR=$(SCRIPTS_DIR)/selftest CHECK_NETLIST_PATCH=$(SCRIPTS_CASES)/utilization_grown_netlist.tcl \
+	  > $(SCRIPTS_DIR)/selftest/utilization_grown.log 2>&1; \
+	expect utilization_grown "^UTILIZATION FAIL: utilization 4[7-9].[0-9] % against 46 %" $$?; \
 	exit $$status

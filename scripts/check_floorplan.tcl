@@ -14,13 +14,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
-# starting utilization at the floorplan database
+# starting utilization at the floorplan database, over the fixed core of the block's settings
 # Every netlist instance counts, scan flops and macros included, as initialize_floorplan -utilization counts
-# it. The taps of the floorplan stage are left out, and the macro keep-outs do not enter the figure.
+# it. The taps of the floorplan stage are left out, and the macro keep-outs do not enter the figure. The
+# floorplan's die and core must be the fixed outline. CHECK_NETLIST_PATCH, sourced on the floorplan database
+# ($floorplan_block), gives the check a netlist of another size.
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $build_dir/2_floorplan.odb
 set floorplan_block [[$floorplan_db getChip] getBlock]
 set floorplan_dbu [$floorplan_block getDbUnitsPerMicron]
+if {[info exists ::env(CHECK_NETLIST_PATCH)] && $::env(CHECK_NETLIST_PATCH) ne ""} {
+  source $::env(CHECK_NETLIST_PATCH)
+}
 set cell_area 0.0
 set cell_count 0
 set macro_area 0.0
@@ -37,7 +42,17 @@ foreach inst [$floorplan_block getInsts] {
   }
 }
 set floorplan_core [$floorplan_block getCoreArea]
-set core_area [expr {[$floorplan_core dx] * [$floorplan_core dy] / double($floorplan_dbu) / $floorplan_dbu}]
+foreach {name box fixed} [list die [$floorplan_block getDieArea] $die_box core $floorplan_core $core_box] {
+  set corners [lmap edge {xMin yMin xMax yMax} {expr {[$box $edge] / double($floorplan_dbu)}}]
+  foreach value $corners target $fixed {
+    if {abs($value - $target) > 0.001} {
+      lappend failures [format "%s %s is not the fixed %s %s" $name $corners $name $fixed]
+      break
+    }
+  }
+}
+lassign $core_box left bottom right top
+set core_area [expr {($right - $left) * ($top - $bottom)}]
 set measured_utilization [expr {($cell_area + $macro_area) / $core_area}]
 if {abs($measured_utilization - $utilization) > 0.01} {
   lappend failures [format "utilization %.1f %% against %.0f %%" [expr {100 * $measured_utilization}] [expr {100 * $utilization}]]

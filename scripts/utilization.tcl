@@ -20,10 +20,10 @@ foreach {name box} [list die [$floorplan_block getDieArea] core $floorplan_core]
 puts [format "standard-cell area %.0f um2 in %d instances of $build_dir/2_floorplan.odb, scan flops included, taps left out" \
   $cell_area $cell_count]
 puts [format "macros %.0f um2 in %d instances, keep-outs not counted" $macro_area $macro_count]
-puts [format "utilization %.1f %% of the core, cells and macros, target %.0f %%" [expr {100 * $measured_utilization}] \
+puts [format "utilization %.1f %% of the fixed core, cells and macros, target %.0f %%" [expr {100 * $measured_utilization}] \
   [expr {100 * $utilization}]]
 
-set missed [lsearch -all -inline -glob $failures "utilization *"]
+set missed [lsearch -all -inline -regexp $failures {^(utilization|die|core) }]
 if {[llength $missed]} {
   puts "UTILIZATION FAIL: [lindex $missed 0]"
   exit 1

@@ -102,11 +102,17 @@ reason = "held stable from before the toggle or pointer that announces them unti
 [[crossing]]
 scheme = "other"
 from = ["rst_ahb_n"]
-reason = "AHB-Lite releases the fabric reset synchronously to clk_ahb, so the front end takes it directly to serve a transfer in the first cycle after reset"
+reason = "AHB-Lite releases the fabric reset synchronously to clk_ahb, so the front end takes it directly to serve a transfer in the first cycle after reset; function-mode timing checks its recovery and removal at each clk_ahb flop that it clears"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM Liberty sets 0.04 ns on these pins, which no cell meets; they are held to the SDC's 1.5 ns limit, and the flow repairs them to 0.5 ns"
+
+# the fabric reset, released synchronously to clk_ahb, with the AHB inputs' budget in function mode
+[[timing.port]]
+name = "rst_ahb_n"
+modes = ["func"]
+input_ns = [0.0, 10.0]
 
 # scan ports, timed against clk_core in both modes
 [[timing.port]]

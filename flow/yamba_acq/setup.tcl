@@ -54,9 +54,12 @@ set abc_driver sky130_fd_sc_hd__buf_4
 set abc_load_ff 10
 
 # floorplan
+# The outline is fixed: die and core corners in um, the core inset by 22 sites and 4 rows. It is release 1.1's,
+# sized from its netlist at 46% starting utilization and a core aspect of 1.4, and every layout and the ECO
+# keep it. The utilization check holds each netlist within one point of 46% over this core.
 set utilization 0.46
-set aspect_ratio 1.4
-set core_margin 10.0
+set die_box {0 0 2866.72 2053.60}
+set core_box {10.12 10.88 2856.60 2042.72}
 set macro_halo 30.0
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
