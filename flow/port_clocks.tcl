@@ -12,26 +12,22 @@
 # clock pin, as long as its lag needs, and one that arrives that much after it is moved one level up its
 # clock tree (onto the input net of the buffer that clocks it) where the buffer's input arrival lies nearer
 # the mean, until the window closes or the rounds end.
-# Port registers are the endpoints of clocked paths from the input ports and the startpoints of timed
-# paths to the output ports, clocks aside; a path from an input with no port delay (the reset ports that
-# set_max_delay bounds) has no launching clock and does not count, so rst_ahb_n, an input of clk_ahb in
-# function mode, counts there and not in shift mode. A register that scan and function paths both reach
-# counts once.
+# Port registers are the endpoints of timed paths from the clock's input ports and the startpoints of
+# timed paths to its output ports, clocks and resets aside; a register that scan and function paths both
+# reach counts once.
 
 # port registers of each clock: dict clock -> list of register instance names
 proc port_registers {} {
   set registers [dict create]
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {[string match clk_* $name]} {
+    if {[string match clk_* $name] || [string match rst_* $name]} {
       continue
     }
     set pins {}
     if {[get_property $port direction] eq "input"} {
       foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        if {[get_property $path startpoint_clock] ne ""} {
-          lappend pins [get_property $path endpoint]
-        }
+        lappend pins [get_property $path endpoint]
       }
     } else {
       foreach path [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
