@@ -198,7 +198,7 @@ Hand-off views
 
 Each corner's SPEF is extracted with the rules that sign-off takes at that corner: the kit's maximum rules at ``ss_100C_1v60``, its nominal rules at ``tt_025C_1v80`` and its minimum rules at ``ff_n40C_1v95``, and for the ECO level the same rules with the late kit update's 10% on the capacitance of met1 to met4. A corner can be given another rules file with ``HANDOFF_RULES_<corner>``.
 
-Each Liberty model is written in a session that holds only its corner, with the cell library of that corner and its own SPEF, because with several corners loaded the fast model takes the slow clock-to-output times. In route14's models the first entry of ``ahb_hreadyout``'s clock-to-output table reads 4.398 ns at ss, 2.392 ns at tt and 1.599 ns at ff (read from the three files of the block's hand-off). The model holds the setup and hold arcs of each input against its clock, the clock-to-output arcs and the minimum and maximum insertion delay of each clock. It is written from ``yamba_acq.sdc`` without the driving cells of the ports, since the chip's own drivers are timed at the top. The on-chip-variation derates of the block (5% on cells and wires, 10% on the SRAM macros) are part of the arcs, and the chip must not derate them again. ``scan_en`` and ``test_mode`` are held low and have no arcs, and neither has an input that the block does not read. A reset port has setup arcs only, because its removal check is cut.
+Each Liberty model is written in a session that holds only its corner, with the cell library of that corner and its own SPEF, because with several corners loaded the fast model takes the slow clock-to-output times. In route14's models the first entry of ``ahb_hreadyout``'s clock-to-output table reads 4.398 ns at ss, 2.392 ns at tt and 1.599 ns at ff (read from the three files of the block's hand-off). The model holds the setup and hold arcs of each input against its clock, the clock-to-output arcs and the minimum and maximum insertion delay of each clock. It is written from ``yamba_acq.sdc`` without the driving cells of the ports, since the chip's own drivers are timed at the top. The on-chip-variation derates of the block (5% on cells and wires, 10% on the SRAM macros) are part of the arcs, and the chip must not derate them again. ``scan_en`` and ``test_mode`` are held low and have no arcs, and neither has an input that the block does not read. ``rst_core_n`` and ``rst_smp_n`` have setup arcs only, because their removal is cut. With the current constraints ``rst_ahb_n`` has setup and hold arcs against clk_ahb, the recovery and removal of the flops that it clears directly, and arcs against clk_core from its path into the core reset synchronizer, which the chip times as the crossing between its clk_ahb and clk_core that it is (route15's models, from a layout that failed sign-off: against clk_ahb a hold of 1.890 ns and a setup of -0.582 ns at ss, 0.610 and -0.157 ns at ff; ``make reset-timing``). Release 1.1's models (route14) give ``rst_ahb_n`` setup arcs only, since its constraints cut that removal.
 
 The SRAM macros have a typical view only (``TT_1p8V_25C``), and the sessions at ``ss_100C_1v60`` and ``ff_n40C_1v95`` read that view as well. Those two models are therefore estimates wherever a path passes through or ends at a macro.
 

@@ -1,4 +1,4 @@
-.PHONY: signoff signoff-level-block signoff-level-eco signoff-command signoff-command-eco eco-handoff eco-own-checks
+.PHONY: reset-timing signoff signoff-level-block signoff-level-eco signoff-command signoff-command-eco eco-handoff eco-own-checks
 
 SIGNOFF_CORES ?= 8
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv (never in CI)
@@ -47,3 +47,8 @@ eco-own-checks:
 	$(MAKE) --no-print-directory own-checks SCRIPTS_DIR=$(ECO_SCRIPTS_DIR) FINAL_ODB=$(ECO_DIR)/6_final.odb \
 	  SYNTH_NETLIST=$(B)/1_synth.v SCAN_REPORT=$(B)/reports/scan_chains.txt \
 	  CLOCK_SPEF=$(ECO_HANDOFF_DIR)/$(DESIGN)_CORNER.spef POWER_SPEF=$(ECO_HANDOFF_DIR)/$(DESIGN)_tt_025C_1v80.spef
+
+# What sign-off and the hand-off models read of rst_ahb_n: check types, endpoints and worst slack for each
+# mode and corner, and the model's timing groups (scripts/reset_timing.sh); a missing file fails.
+reset-timing:
+	scripts/reset_timing.sh $(SIGNOFF_DIR) $(H)

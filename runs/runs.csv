@@ -75,3 +75,6 @@ route14,b146f13,make signoff from an empty build folder: block to GDS (0 overflo
 route14,b146f13,make signoff: signoff run (recorded; SIGNOFF PASS 29),0.240,,0.061,0,0,361363
 route14-eco,b146f13,ECO in the same make: swaps; antenna 233 to 27 to 5 to 1; timing stage (3 port-register chains trimmed; dout1[0] routed within its box; round 1 clean); late antenna 1 to 0; final extraction (corrected),0.337,0.000,0.097,0,0,
 route14-eco,b146f13,make signoff: signoff run (recorded; SIGNOFF PASS 30),0.128,,0.078,0,0,379637
+route15,5672b13,make signoff from an empty build folder: synthesis to global route (0 overflow; fixed outline at 46.0%),0.005,0.000,,0,,
+route15,5672b13,block to GDS (shift-session balance counted the reset ports' paths: 859 buffers or moves; 336 slew misses at the timing stage's start); final extraction (nominal),0.120,0.000,0.063,0,0,
+route15,5672b13,make signoff: signoff run on the block (SIGNOFF FAIL: slack; shift hold -0.251 ns at tt),-0.087,,-0.251,0,,

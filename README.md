@@ -4,9 +4,9 @@ YAMBA-ACQ is the dual-band L1/L5 GNSS acquisition engine of an industrial receiv
 
 ![routed block with fill, run route14](runs/yamba_acq_routed.png)
 
-**Status: release 1.1 (commit b146f13, tag release-1.1, run route14): one `make signoff` in a clean clone with an empty build folder built both levels from synthesis to GDS and gave SIGNOFF PASS on both, `yamba_acq` with 29 checks and `yamba_acq_eco` with 30. The own clock-tree script fails on both levels (the clk_core tree's insertion and skew, signoff/pending row clock_tree); every other own script passes. Release 1.0 (commit 18cc9e9, route10) stands as made.** route14's make ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=7` at commit b146f13 from 08:31 UTC on 2026-12-27 (runs/release_1.1.rst); the commits after b146f13 change only README.md, doc/, runs/ and signoff/pending. After the make, `signoff run --release` on route14's build folder gave SIGNOFF PASS on both levels (30 and 31 checks, the recorded figures among them). The RTL was frozen at commit dc53b58 and changed twice after freeze: at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables, with the idle power breakdown of the first layout (runs/idle_power_route5.rst) as its reason; and at commit 6474db8, where the scheduler's request fields load only with a request, with route11's breakdown (runs/idle_power_route11.rst) as its reason. Design review row O4 records both. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5, runs/route6.rst to runs/route10.rst). Release 1.0 was made on route10 (runs/release_1.0.rst); route11 to route13 (runs/route11.rst to runs/route13.rst) rebuilt the scan stitching, the port-register clocks, the design repair of the test nets, the repair stages' routes and the antenna rounds, and route13 signed off the block. route14 (runs/route14.rst) changes only the ECO's timing stage: the port registers that the corrected extraction takes past 0.7 of their bound lose buffers of their own clock chains, and nets whose driver stays over its capacitance limit are routed again within their pins' box; route13-eco had failed on one of each.
+**Status: release 1.1 (commit b146f13, tag release-1.1, run route14) is the signed-off layout: one `make signoff` in a clean clone with an empty build folder built both levels from synthesis to GDS and gave SIGNOFF PASS on both, `yamba_acq` with 29 checks and `yamba_acq_eco` with 30. The own clock-tree script fails on both levels (the clk_core tree's insertion and skew, signoff/pending row clock_tree); every other own script passes. Release 1.0 (commit 18cc9e9, route10) stands as made. Main's constraints, floorplan and limits have changed since (commit 5672b13): `rst_ahb_n` is an input of clk_ahb in function mode with its recovery and removal checked, the floorplan draws the fixed outline, and the locked limits give a planned size of 38,000 cells. No layout of main has passed sign-off yet: route15 (commit 5672b13) failed the block's sign-off on slack through a flow fault, which commit 4cc4a1d undoes (runs/route15.rst), and route16 (commit 4cc4a1d) had not ended when this was written.** route14's make ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=7` at commit b146f13 from 08:31 UTC on 2026-12-27 (runs/release_1.1.rst); the commits after b146f13 change only README.md, doc/, runs/ and signoff/pending. After the make, `signoff run --release` on route14's build folder gave SIGNOFF PASS on both levels (30 and 31 checks, the recorded figures among them). The RTL was frozen at commit dc53b58 and changed twice after freeze: at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables, with the idle power breakdown of the first layout (runs/idle_power_route5.rst) as its reason; and at commit 6474db8, where the scheduler's request fields load only with a request, with route11's breakdown (runs/idle_power_route11.rst) as its reason. Design review row O4 records both. The first full pass (route5) showed that the outline left no routing room, so the outline, macro arrangement, clock tree and repair stages were redone (review rows O1 to O5, runs/route6.rst to runs/route10.rst). Release 1.0 was made on route10 (runs/release_1.0.rst); route11 to route13 (runs/route11.rst to runs/route13.rst) rebuilt the scan stitching, the port-register clocks, the design repair of the test nets, the repair stages' routes and the antenna rounds, and route13 signed off the block. route14 (runs/route14.rst) changes only the ECO's timing stage: the port registers that the corrected extraction takes past 0.7 of their bound lose buffers of their own clock chains, and nets whose driver stays over its capacitance limit are routed again within their pins' box; route13-eco had failed on one of each.
 
-Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over the core, as the floorplan tool and sign-off count it. At 46% the RTL of commit 6474db8 (276,394 um2 of cells and 2,385,755 um2 of macros, `make utilization`) gives a core of 2,846.48 by 2,031.84 um and a die of 2,866.72 by 2,053.60 um (5.887 mm2, aspect 1.396).
+The outline is fixed in the block's settings (flow/yamba_acq/setup.tcl): a die of 2,866.72 by 2,053.60 um (5.887 mm2, aspect 1.396) and a core of 2,846.48 by 2,031.84 um, release 1.1's, which the floorplan stage draws whatever netlist it reads. Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over that core, as the floorplan tool and sign-off count it; the RTL of commit 6474db8 fills it at 46.0% (276,394 um2 of cells and 2,385,755 um2 of macros, `make utilization`, which fails beyond one point off 46%). Release 1.0 carries a different outline, a die of 2,867.18 by 2,056.32 um with a core of 2,846.94 by 2,034.56 um, sized from its own netlist.
 
 ## Targets
 
@@ -19,7 +19,7 @@ Figures come from route14's make, the release 1.1 run (runs/release_1.1.rst; sig
 | Global route | no overflow | 0 overflowing gcells in the first route (`FLW-0012`); the incremental routes of the later stages wrote no congestion report | the ECO's routes wrote no congestion report |
 | Detailed route, DRC, LVS | clean | 0 router violations; routing, drc and lvs pass | 0 router violations; routing, drc and lvs pass |
 | Core clock period at ss, with OCV and uncertainty | 12.218 ns | pass (worst setup +0.240 ns) | pass (worst setup +0.128 ns) |
-| Hold, recovery and removal, both modes, ss, tt and ff | 0 ns | pass (worst hold +0.061 ns at ff) | pass (worst hold +0.078 ns at ff) |
+| Hold, recovery and removal, both modes, ss, tt and ff | 0 ns | pass (worst hold +0.061 ns at ff; route14's constraints cut the removal of `rst_ahb_n`, which main checks) | pass (worst hold +0.078 ns at ff; the same constraints) |
 | Port budgets, uncertainties, derates in the SDC | locked limits | pass (sdc, constrained, exceptions) | pass |
 | Crossings | listed schemes | pass | pass |
 | clk_core insertion delay | 3.5 ns | 5.478 ns at ss (missed), `make clock_tree` | 5.698 ns at ss (missed; the block's tree, kept) |
@@ -33,7 +33,7 @@ Figures come from route14's make, the release 1.1 run (runs/release_1.1.rst; sig
 | Static IR drop | 3% per rail | pass (0.06%) | pass (0.06%) |
 | One L1 Doppler bin | 12,500 cycles | 11,955 (bench_bin_cycles) | 11,955 |
 | Six-bin search | 95,000 cycles | 78,508 (bench_search_cycles) | 78,508 |
-| Size | about 38,000 cells | 36,897 after synthesis at FFT_WIDTH 14 | same netlist |
+| Size | about 38,000 cells (locked limits: 38,000 planned, at most 1.5 times that) | 36,897 after synthesis at FFT_WIDTH 14 | same netlist |
 
 ## Verification
 
@@ -53,15 +53,16 @@ One mutant survives: a read-pointer synchronizer stage of the request queue with
 
 ## Open items
 
-Each miss below lists its attempts; runs/route14.rst and runs/release_1.1.rst have the latest, and the earlier records the rest.
+Each miss below lists its attempts; runs/route15.rst, runs/route14.rst and runs/release_1.1.rst have the latest, and the earlier records the rest.
 
+- No layout carries main's constraints and outline with SIGNOFF PASS. route15 (commit 5672b13) built the block to GDS, and its sign-off failed on slack (setup -0.087 ns at ss in function mode, hold -0.251 ns at tt in shift mode), because the shift session's port-register balance counted the reset ports' paths and took apart the scheduler's request-field clock trees; its ECO level was stopped unbuilt. Its sign-off did read removal on all 56 clk_ahb flops that `rst_ahb_n` clears directly, at ss, tt and ff (worst +0.213 ns at ff), and its Liberty models carry `rst_ahb_n`'s setup and hold arcs against clk_ahb (`make reset-timing`). route16 (commit 4cc4a1d, route14's balance again) runs from the repair stage on route15's detailed route; until a run passes on both levels, the hand-off views of release 1.1, whose constraints cut the removal of every reset port, are the delivered ones.
+- The flow does not aim the clk_ahb flops that only `rst_ahb_n` makes port registers (`u_rst_ahb`, the clk_ahb synchronizers), since its balance runs in the shift session, where `rst_ahb_n` is unclocked; sign-off's clock check counts them. On route15 they lay within 0.05 ns of the mean at the repair stage.
 - Clocks (signoff/pending, row clock_tree): the clk_core tree misses its insertion and skew targets (5.478 and 2.366 ns at ss on route14's routed wires extracted with the kit's maximum rules, `make clock_tree`; route13 read the same, route12 5.474 and 2.361 ns, route10 6.512 and 3.031 ns; the ECO level, which keeps the tree, 5.698 and 2.468 ns); five tree structures were tried (runs/route6.rst to runs/route8.rst), and route11 to route14 changed only the wiring and the placement around the tree. Its correlator subtrees take about 2.8 ns below the unit gates, which the trunk reaches at 0.76 ns at ss (a probe of route11's final files, not part of the flow). Sign-off's clock check passes on both levels; clk_ahb's port-register skew on the block is the tightest figure (0.528 ns at ss against 0.6).
 - The ECO level's clk_ahb port registers: the flow's extraction with the corrected maximum rules read `u_regs.state[1]_reg` at 0.777 ns after the mean at ss where sign-off had read 0.607 ns on route13-eco (the same mean, 2.778 ns), so the ECO took 3 buffers out of its chain where 1 or 2 would have served; the cause of the 0.17 ns between the two extractions was not found. Sign-off now reads clk_ahb at 0.381 ns, an early register the widest. The trimmed chains are listed by name under the frozen check's exceptions (signoff/yamba_acq_eco.toml), so a change of the ECO that trims other chains fails that check until the list follows it.
 - The ECO level's capacitance: no pin is over its limit, but the L1 surface SRAM's `dout1[12]` reads 27.04 fF of 27.56 at ss (98%). The timing stage routes a net whose driver stays over its limit again within its pins' box (`dout1[0]` on route14-eco); it does not act on a net under the limit.
 - Antenna: both levels pass since route13, whose rounds give pins that diodes can't mend a buf_16 beside them (the L5 surface SRAM's `csb1`, 36,862 against a rule that no diode area lifts above 11,600, and standard-cell pins whose diodes joined their net off the pin's island). Every such buffer is a buf_16, which loads its driver: one o21ai_1 went over its capacitance limit through one in route13's third build, and the late timing stage repaired it; a buffer sized to its driver was not tried.
 - The block's stages after the detailed route: the repair, timing and late stages route the whole block again from the guides, and a block timing round that changes nothing still does (about 10 minutes a round; the ECO's timing stage ends its rounds at such a round since route14, flow/eco_fixes.tcl and flow/eco_timing.tcl, which the block's stages do not read, so that their keys stay); with the untouched wires kept, route12's repair stage stopped with DRT-1231 (a pin without access point, `u_regs.doppler_first[6]_reg/RESET_B`), whose cause was not found, and the first antenna round of every route13 and route14 build met it too: flow/openroad_stage.sh runs a session again after DRT-1231 with the wires of that pin's cell removed. flow/route_late.tcl copies flow/route_eco.tcl's body with another start and name (so that the timing stage kept its key in route13's builds); the two are to become one script.
 - Release 1.1's run (route14) built both levels from an empty build folder at commit b146f13, and `signoff run --release` passed on its folder; no chip-level timing was run on the hand-off views. In route14 the first late antenna round met DRT-1231 at the same pin as well (above), and the rerun mended it.
-- The locked limits give a planned size of 76,000 cells, twice the requirements' estimate. The locked file can't be mended here, so signoff/pending lists it and the project holds itself to 38,000.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
 
 ## Layout
