@@ -63,9 +63,11 @@ The run
 
   The hold path's capture clock passes both slew buffers (``route_eco_0_slew_02918`` with 72 loads and
   ``route_late_0_slew_03038`` with 21) and reaches ``u_sched.req_prn[0]_reg`` at 3.447 ns at tt, about
-  0.9 ns later than the clock tree had it. design, size, structure, equiv, bench, crossings, antenna,
-  placement, coverage, parasitics, electrical, corners, grid, clocks, constrained, sdc, exceptions, power,
-  routing, macros and lvs passed before the make was read.
+  0.9 ns later than the clock tree had it. The verdict: ``SIGNOFF FAIL yamba_acq (not signed off): 27
+  passed; failed: slack``; every other check that applies passed (clocks, electrical, drc, lvs, antenna,
+  mutants and gatesim among them). The figures that ``--record`` wrote to the clone's runs/signoff.csv
+  were not taken into the repository. The own clock-tree script read clk_core's insertion at 6.552 ns and
+  its skew at 3.418 ns at ss (route14: 5.478 and 2.366 ns).
 - The ECO level's build was stopped in its routing stage to free the cores; it has no result.
 
 What sign-off read of rst_ahb_n

@@ -77,4 +77,4 @@ route14-eco,b146f13,ECO in the same make: swaps; antenna 233 to 27 to 5 to 1; ti
 route14-eco,b146f13,make signoff: signoff run (recorded; SIGNOFF PASS 30),0.128,,0.078,0,0,379637
 route15,5672b13,make signoff from an empty build folder: synthesis to global route (0 overflow; fixed outline at 46.0%),0.005,0.000,,0,,
 route15,5672b13,block to GDS (shift-session balance counted the reset ports' paths: 859 buffers or moves; 336 slew misses at the timing stage's start); final extraction (nominal),0.120,0.000,0.063,0,0,
-route15,5672b13,make signoff: signoff run on the block (SIGNOFF FAIL: slack; shift hold -0.251 ns at tt),-0.087,,-0.251,0,,
+route15,5672b13,make signoff: signoff run on the block (SIGNOFF FAIL: 27 passed; slack failed: shift hold -0.251 ns at tt),-0.087,,-0.251,0,0,362370
