@@ -492,6 +492,8 @@ The modes are ``func``, with ``scan_en`` and ``test_mode`` low, and ``shift``, w
 
 Each crossing path between two clocks in function mode is bounded by ``set_max_delay -ignore_clock_latency`` at one period of the faster clock of the two (12.218 ns where clk_core is one of them, 20 ns from clk_smp to clk_ahb) and has a false path for hold. The crossings themselves are listed under Resets and crossings.
 
+``rst_ahb_n`` is an input of clk_ahb in function mode, with the AHB inputs' budget of 10 ns counted from the clock's mean arrival at its registers, so recovery and removal are checked at each clk_ahb flop that it clears directly and all of them leave reset on one clk_ahb edge. Its path into the core reset synchronizer is a crossing, bounded at that budget plus one clk_core period, with its hold cut. ``rst_core_n`` and ``rst_smp_n``, and ``rst_ahb_n`` in shift mode, where the reset ports are held high, are bounded at one period of their domain, with their removal cut.
+
 Each correlator has a unit clock gate, ``u_corr_l1.u_clock_gate`` and ``u_corr_l5.u_clock_gate``, a ``sky130_fd_sc_hd__sdlclkp`` cell behind the ``clock_gate`` wrapper. Its enable is the scheduler's ``clock_enable`` or the correlator's own ``busy``. The scheduler raises ``clock_enable`` at least one cycle before it issues a command or reads a surface, and holds it while it waits for ``done`` or while the scheduler or combiner reads that correlator's memories. Both gates sit near the root of clk_core, so an idle engine stops the trees of both correlators together with the clock pins of their eight macros. The scheduler, the combiner, the core ends of the crossings and the synchronizers that carry reset states stay on the ungated part of the tree. Synthesis adds further gates of the same type from register enables, at the leaves.
 
 The register file and the capture unit have gates of the same kind. ``u_regs.u_config_gate`` clocks the configuration registers and the request tag for the cycle of a bus write. Each queue clocks its words through a gate that opens only for a push, ``u_regs.u_req_fifo.u_entry_gate`` on clk_ahb and ``u_regs.u_res_fifo.u_entry_gate`` on clk_core. ``u_capture.u_record_gate`` clocks the capture control, the record fields, the snapshot writes and the registered sample data from a command until the record and its holdoff are done, and while the core is in reset. The AHB front end, the queue pointers and their clears, the sample strobes, the epoch and L5 sample counts and every synchronizer stay on the free clocks.
