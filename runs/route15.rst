@@ -111,4 +111,8 @@ stay within the bound without that balance is for route16 to show.
 
 route16 (commit 4cc4a1d) is the next layout: a clean clone with route15's block stages up to the detailed
 route copied into its build folder, which the stage keys keep, and ``make signoff`` from the repair stage on,
-started at 23:21 UTC.
+started at 23:21 UTC. Its shift session counted 151 clk_ahb, 11 clk_smp and 13 clk_core port registers and
+put 101 buffers ahead of them (``FLW-0063``), as route13 did; its timing stage started at setup +0.202 ns
+and hold +0.065 ns (268 pins over the slew limit), its antenna rounds ended with no net over a rule in
+their fourth round, and at 00:54 UTC its late stage read setup +0.204 ns and hold +0.091 ns at its second
+round's start. It had produced no GDS and no sign-off when this record was written.
