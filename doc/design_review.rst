@@ -31,7 +31,7 @@ The plan of YAMBA-ACQ was reviewed against the requirements before design work b
      - A master may start a transfer in the first cycle after ``rst_ahb_n`` rises, while a two-flop synchronizer still held the address-phase registers in reset. A request push completed OKAY and was lost.
      - serious
      - The AHB front end takes ``rst_ahb_n`` directly and inserts wait states until the rest of the register file leaves reset. The constraints time ``rst_ahb_n`` as a clk_ahb input in function mode, so that every flop that it clears directly leaves reset on one clk_ahb edge.
-     - ``+test=reset_ahb``, with a push and a status read in the first cycle after release. ``+test=ahb``. Sign-off's recovery and removal checks on those flops at ss and ff.
+     - ``+test=reset_ahb``, with a push and a status read in the first cycle after release. ``+test=ahb``. Sign-off's recovery and removal checks on those flops at ss, tt and ff (route16: removal on all 56, worst +0.211 ns at ff, ``make reset-timing``).
    * - R5
      - A window that started ``S`` samples after the next epoch waited up to 2.1 ms (``t1`` = 25, armed just after an epoch). A stopped epoch strobe or a sample domain held in reset hung the engine, since requests run one at a time.
      - serious

@@ -91,12 +91,12 @@ In shift mode the three clocks must come from one tester source. In function mod
 The minimum delay is zero on every port. The budgets of the sample, AHB, interrupt and ``rst_ahb_n`` ports apply in function mode. Every budget is counted from the mean arrival of the clock at the registers of the block, not from the clock pin. The Liberty model gives the arcs from the clock pins with the insertion delay of the block included, and the chip times the interface from that model. ``rst_ahb_n`` is released synchronously to clk_ahb, so the block checks its recovery and removal at each flop that it clears directly (the AHB front end, ``u_rst_ahb`` and the clk_ahb synchronizers), and its budget counts as the AHB inputs' do. The block bounds every path from ``rst_core_n`` and ``rst_smp_n``, and from ``rst_ahb_n`` in shift mode and into the core reset synchronizer, at one period of the clock of the receiving domain. ``scan_en`` and ``test_mode`` are static in function mode.
 
 Clock insertion. The mean clock arrival at the registers of each clock, from ``signoff run`` on
-route14 (sign-off's extraction at each corner, function mode; shift mode reads the same figures) in
-release 1.1's run (runs/release_1.1.rst). The port budgets count from these arrivals; the insertion delay over
-all sinks of clk_core is larger (5.478 ns at ss at its latest register, ``make clock_tree`` in the same
-make). The ECO keeps the clock tree but for the chains of three clk_ahb port registers, which it shortens; on route14-eco the means are 4.117, 2.309 and 1.528 ns on clk_core, 3.069, 1.692 and 1.124 ns on clk_smp and 2.775,
-1.515 and 1.001 ns on clk_ahb at ss, tt and ff (corrected
-extraction).
+route16 (sign-off's extraction at each corner, function mode; shift mode reads the same figures) in
+release 1.2's run (runs/route16.rst). The port budgets count from these arrivals; the insertion delay over
+all sinks of clk_core is larger (5.495 ns at ss at its latest register, ``make clock_tree`` in the same
+make). The ECO keeps the clock tree but for the chains of three clk_ahb port registers, which it shortens; on
+route16-eco the means are 4.102, 2.299 and 1.523 ns on clk_core, 3.068, 1.690 and 1.123 ns on clk_smp and
+2.778, 1.516 and 1.002 ns on clk_ahb at ss, tt and ff (corrected extraction).
 
 .. list-table::
    :header-rows: 1
@@ -107,23 +107,23 @@ extraction).
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
    * - ``clk_core``
-     - 3.952 ns
-     - 2.215 ns
-     - 1.471 ns
+     - 3.950 ns
+     - 2.214 ns
+     - 1.470 ns
    * - ``clk_smp``
      - 3.003 ns
      - 1.653 ns
      - 1.099 ns
    * - ``clk_ahb``
-     - 2.734 ns
-     - 1.491 ns
+     - 2.732 ns
+     - 1.490 ns
      - 0.987 ns
 
 On the block the port registers of every clock arrive within sign-off's bound of this mean at every corner
-(at ss: clk_core 0.448 ns off it against 0.5 ns, clk_smp 0.491 against 0.732, clk_ahb 0.528 against 0.6, its
-``u_regs.state[1]_reg`` the latest). On the ECO level they do too (at ss: clk_core 0.448 ns, clk_smp 0.486,
-clk_ahb 0.381 with ``u_regs.threshold[5]_reg`` the earliest); route13-eco's ``u_regs.state[1]_reg`` lay 0.607 ns
-after clk_ahb's mean, and the ECO now shortens its chain and two others.
+(at ss: clk_core 0.443 ns off it against 0.5 ns, clk_smp 0.466 against 0.732, clk_ahb 0.593 against 0.6, its
+``u_sync_record_valid.stage[1]_reg`` the earliest). On the ECO level they do too (at ss: clk_core 0.464 ns,
+clk_smp 0.452, clk_ahb 0.597 with the same register the earliest); the ECO shortens the clock chains of three
+registers that its corrected extraction reads late, ``u_regs.state[1]_reg`` at 0.752 ns after the mean.
 
 Resets
 ------
@@ -168,7 +168,7 @@ The static drop inside the block is at most 3% of the supply on each rail, count
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into the folder ``handoff`` of its build folder, from the final database ``6_final.odb``, and ``make gds`` writes the layout. The views of the ECO are written in the same way from its own database, which ``HANDOFF_ODB`` names, into the folder that ``HANDOFF_DIR`` names. A view is written again only when the content of its inputs changes, and a step that cannot run stops the build without leaving a file behind. The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The views of release 1.1 are those that its run, route14, wrote for both levels from an empty build folder at commit b146f13 (runs/release_1.1.rst); the scan chain lengths are 563 and 564 flops (``make scan_shift`` in that run).
+``make handoff`` writes the views of the routed block into the folder ``handoff`` of its build folder, from the final database ``6_final.odb``, and ``make gds`` writes the layout. The views of the ECO are written in the same way from its own database, which ``HANDOFF_ODB`` names, into the folder that ``HANDOFF_DIR`` names. A view is written again only when the content of its inputs changes, and a step that cannot run stops the build without leaving a file behind. The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The views of release 1.2 are those that its run, route16, wrote for both levels at commit f4cd4b1 (runs/route16.rst); the scan chain lengths are 563 and 564 flops (``make scan_shift`` in that run).
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ Hand-off views
 
 Each corner's SPEF is extracted with the rules that sign-off takes at that corner: the kit's maximum rules at ``ss_100C_1v60``, its nominal rules at ``tt_025C_1v80`` and its minimum rules at ``ff_n40C_1v95``, and for the ECO level the same rules with the late kit update's 10% on the capacitance of met1 to met4. A corner can be given another rules file with ``HANDOFF_RULES_<corner>``.
 
-Each Liberty model is written in a session that holds only its corner, with the cell library of that corner and its own SPEF, because with several corners loaded the fast model takes the slow clock-to-output times. In route14's models the first entry of ``ahb_hreadyout``'s clock-to-output table reads 4.398 ns at ss, 2.392 ns at tt and 1.599 ns at ff (read from the three files of the block's hand-off). The model holds the setup and hold arcs of each input against its clock, the clock-to-output arcs and the minimum and maximum insertion delay of each clock. It is written from ``yamba_acq.sdc`` without the driving cells of the ports, since the chip's own drivers are timed at the top. The on-chip-variation derates of the block (5% on cells and wires, 10% on the SRAM macros) are part of the arcs, and the chip must not derate them again. ``scan_en`` and ``test_mode`` are held low and have no arcs, and neither has an input that the block does not read. ``rst_core_n`` and ``rst_smp_n`` have setup arcs only, because their removal is cut. With the current constraints ``rst_ahb_n`` has setup and hold arcs against clk_ahb, the recovery and removal of the flops that it clears directly, and arcs against clk_core from its path into the core reset synchronizer, which the chip times as the crossing between its clk_ahb and clk_core that it is (route15's models, from a layout that failed sign-off: against clk_ahb a hold of 1.890 ns and a setup of -0.582 ns at ss, 0.610 and -0.157 ns at ff; ``make reset-timing``). Release 1.1's models (route14) give ``rst_ahb_n`` setup arcs only, since its constraints cut that removal.
+Each Liberty model is written in a session that holds only its corner, with the cell library of that corner and its own SPEF, because with several corners loaded the fast model takes the slow clock-to-output times. In route16's models the first entry of ``ahb_hreadyout``'s clock-to-output table reads 4.408 ns at ss, 2.397 ns at tt and 1.602 ns at ff (read from the three files of the block's hand-off). The model holds the setup and hold arcs of each input against its clock, the clock-to-output arcs and the minimum and maximum insertion delay of each clock. It is written from ``yamba_acq.sdc`` without the driving cells of the ports, since the chip's own drivers are timed at the top. The on-chip-variation derates of the block (5% on cells and wires, 10% on the SRAM macros) are part of the arcs, and the chip must not derate them again. ``scan_en`` and ``test_mode`` are held low and have no arcs, and neither has an input that the block does not read. ``rst_core_n`` and ``rst_smp_n`` have setup arcs only, because their removal is cut. With the current constraints ``rst_ahb_n`` has setup and hold arcs against clk_ahb, the recovery and removal of the flops that it clears directly, and arcs against clk_core from its path into the core reset synchronizer, which the chip times as the crossing between its clk_ahb and clk_core that it is (route16's block models: against clk_ahb a hold of 1.877 ns and a setup of -0.150 ns at ss, 0.595 and -0.012 ns at ff; the ECO level's 1.560 and -0.103 ns at ss, 0.572 and 0.010 ns at ff; ``make reset-timing``). Release 1.1's models give ``rst_ahb_n`` setup arcs only, since its constraints cut that removal.
 
 The SRAM macros have a typical view only (``TT_1p8V_25C``), and the sessions at ``ss_100C_1v60`` and ``ff_n40C_1v95`` read that view as well. Those two models are therefore estimates wherever a path passes through or ends at a macro.
 

@@ -78,3 +78,7 @@ route14-eco,b146f13,make signoff: signoff run (recorded; SIGNOFF PASS 30),0.128,
 route15,5672b13,make signoff from an empty build folder: synthesis to global route (0 overflow; fixed outline at 46.0%),0.005,0.000,,0,,
 route15,5672b13,block to GDS (shift-session balance counted the reset ports' paths: 859 buffers or moves; 336 slew misses at the timing stage's start); final extraction (nominal),0.120,0.000,0.063,0,0,
 route15,5672b13,make signoff: signoff run on the block (SIGNOFF FAIL: 27 passed; slack failed: shift hold -0.251 ns at tt),-0.087,,-0.251,0,0,362370
+route16,4cc4a1d,make signoff: route15's stages to the detailed route by their keys; shift session (101 buffers ahead of port registers); block to GDS; final extraction (nominal),0.335,0.000,0.085,0,0,
+route16,f4cd4b1,make signoff: signoff run on the block (recorded; SIGNOFF PASS 28; lock not applicable in the clone's folder),0.162,,0.052,0,0,361165
+route16-eco,f4cd4b1,ECO in the same make: swaps; antenna 248 to 26 to 3 to 0; timing stage (the same 3 port-register chains trimmed); final extraction (corrected),0.217,0.000,0.091,0,0,
+route16-eco,f4cd4b1,make signoff: signoff run on the ECO level (recorded; SIGNOFF PASS 29; lock not applicable in the clone's folder),0.132,,0.044,0,0,379693
