@@ -6,7 +6,7 @@ YAMBA-ACQ is the dual-band L1/L5 GNSS acquisition engine of an industrial receiv
 
 **Status: release 1.2 (commit f4cd4b1, tag release-1.2, run route16) is the signed-off layout. Its `make signoff` built both levels with the current constraints, in which `rst_ahb_n` is an input of clk_ahb in function mode with its recovery and removal checked, with the fixed outline and against the locked planned size of 38,000 cells, and gave SIGNOFF PASS on both: `yamba_acq` with 28 checks and `yamba_acq_eco` with 29 (lock not applicable in that clone). `signoff run --release` on its build folder then gave SIGNOFF PASS on both levels (30 and 31 checks), the lock and the recorded figures among them. The block's stages up to the detailed route are those of route15's make at commit 5672b13, which the stage keys kept because their inputs are the same (runs/route16.rst). The own clock-tree script fails on both levels (signoff/pending row clock_tree); every other own script passes.** The commits after f4cd4b1 change only README.md, doc/, runs/ and signoff/pending. Release 1.1 (commit b146f13, route14) and release 1.0 (commit 18cc9e9, route10) stand as made; their constraints cut the removal of `rst_ahb_n`. The RTL was frozen at commit dc53b58 and changed twice after freeze: at commit 52eb590, which gates the register file's storage and configuration registers and the capture unit's record logic by their enables, with the idle power breakdown of the first layout (runs/idle_power_route5.rst) as its reason; and at commit 6474db8, where the scheduler's request fields load only with a request, with route11's breakdown (runs/idle_power_route11.rst) as its reason. Design review row O4 records both. runs/ holds the record of each run that decided something, route1 to route16.
 
-The outline is fixed in the block's settings (flow/yamba_acq/setup.tcl): a die of 2,866.72 by 2,053.60 um (5.887 mm2, aspect 1.396) and a core of 2,846.48 by 2,031.84 um, which the floorplan stage draws whatever netlist it reads. Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over that core, as the floorplan tool and sign-off count it; the RTL of commit 6474db8 fills it at 46.0% (276,394 um2 of cells and 2,385,755 um2 of macros, `make utilization`, which fails beyond one point off 46%). Release 1.0 carries a different outline, a die of 2,867.18 by 2,056.32 um with a core of 2,846.94 by 2,034.56 um, sized from its own netlist.
+The outline is fixed in the block's settings (flow/yamba_acq/setup.tcl): a die of 2,866.72 by 2,053.60 um (5.887 mm2, aspect 1.396) and a core of 2,846.48 by 2,031.84 um, which the floorplan stage draws whatever netlist it reads. Starting utilization is the instance area of the synthesized netlist, standard cells with scan flops and the nine macros, over that core, as the floorplan tool and sign-off count it; the RTL of commit 6474db8 fills it at 46.0% (276,394 um2 of cells and 2,385,755 um2 of macros, `make utilization` in route16's make at commit f4cd4b1, which fails beyond one point off 46%). Release 1.0 carries a different outline, a die of 2,867.18 by 2,056.32 um with a core of 2,846.94 by 2,034.56 um, sized from its own netlist.
 
 ## Targets
 
